@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan of the slice was reviewed twice against the requirements by people
+who had no part in it, working concrete cases through it step by step. The
+table keeps each fault that was shown with a failing case, the fix now in the
+specification or the design, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument. The status of each run is in the last
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With a zero mesh, line 0 needs row -1 and line 1023 needs row 1280.
+       Both lie inside the window range, so stale rows were read and every
+       frame set the underrun bit.
+     - high
+     - Every tap row is clamped to the frame before the window clamp
+       (specification, Sample position and taps).
+     - ``frame_edges``: the first and last lines of a frame against the
+       model, underrun clear
+   * - After line 1023, rows 1270 to 1279 hold slots 5 to 9 and no line of
+       the next frame releases them, so row 10 waits with ``pix_ready`` low
+       and from line 7 on every line reads unwritten rows.
+     - high
+     - ``frame_start`` releases every slot and must follow the last line.
+     - ``frame_edges``: a frame change with the next frame's lines checked
+   * - One shared divider counter stretches an in-phase clk_half when
+       clk_quarter is two cycles off, so a beat handed over by the receiver
+       is lost and the writer slips by four pixels.
+     - high
+     - A divide-by-2 toggle and a divide-by-4 counter, each realigned on its
+       own (specification, Realignment).
+     - ``div_sync``: pulses at every offset, every beat checked
+   * - A divider cleared by ``rst_n`` restarts in any phase, so with
+       clk_quarter one cycle early ``out_data`` has 9.26 ns against its
+       14.8 ns budget.
+     - high
+     - The dividers are not reset and only ``div_sync`` sets their phase.
+     - ``reset_core``: beat timing across ``rst_n`` alone against the
+       receiver's and column block's own dividers
+   * - In shift mode the bypass muxes skipped the divider flop while clk_core
+       kept its matching delay, so the divided trees started about 0.35 ns
+       early, 0.61 ns with OCV against the 0.6 ns skew limit.
+     - high
+     - Every functional clock passes one flop stage and one mux, and in shift
+       every mux takes the root ahead of its flop stage (specification, Roots
+       and scan bypass).
+     - the root structure in ``spr_clock_reset``; skew measured in both
+       modes at slow and fast once the tree is built
+   * - A 0.5 ns lead at the macro clock pins left 0.1 ns of the 0.6 ns skew
+       limit and still missed input hold (A_DIN needs 0.96 to 1.05 ns at slow
+       against 0.85).
+     - high
+     - Macro clocks balanced with the registers, and every macro input
+       launched on the falling edge by a register at the pins.
+     - the memory wrappers; sign-off timing in both modes at slow and fast
+       with the macro pins in the skew measurement
+   * - The 327 um logic band holds 0.60 mm2 between the window macros, and
+       19,600 cells there reach about 88% after scan, tree and repair. The
+       section under green was at 144%.
+     - high
+     - A gap of about 290 um on each side of green in both macro rows, with
+       every region held to 65% after growth.
+     - the floorplan script, the floorplan check in CI and the placed
+       density picture in runs/
+   * - Ties for 1,772 unused macro pins, about 860 clock buffers and 250 hold
+       buffers bring 29,000 cells to about 31,900 before repair.
+     - medium
+     - ``V_TAPS`` is set against the synthesized logic cell count with
+       buffers and ties aside, tie cells are shared, and the placed count is
+       recorded beside it.
+     - the cell count record in runs/
+   * - With the first beat at 14 cycles the last of 256 beats leaves at
+       ``14 + 4 (255 + g)``, so only 15 gap beats fit, not 19.
+     - medium
+     - With ``D = 16`` the first beat leaves 16 to 19 cycles after
+       ``line_start``, so at most 14 gap beats fit with a divider stretch, and
+       a supported mesh must give none (specification, Output line timing).
+     - ``workload``: the steepest supported mesh, ``line_cycles`` of at most
+       1100 and no gap
+   * - A receiver that spreads 1280 rows evenly over a 90 Hz frame falls
+       0.077 rows behind a line and underruns at line 28.
+     - medium
+     - The input schedule is written down: rows 0 to 11 before the first
+       ``line_start``, then five rows in every four line periods.
+     - ``workload`` feeds the schedule, ``errors`` starves the input and
+       checks the underrun bit
+   * - The core samples the ring request, then ``ring_rst_n`` clears the held
+       command, and the core performs a reset value (a write of 0 that clears
+       ``run``).
+     - medium
+     - A four-phase handshake in which only the request is reset and the
+       core finishes a handshake whose requester was reset.
+     - ``reset_ring``: ``ring_rst_n`` in each cycle of a transfer
+   * - Both coefficient memories sit at the ends of the south row, so their
+       read data travels 1.3 to 1.9 mm to the filter, not 0.8 mm.
+     - low
+     - Register stages on that path ahead of the filter, which cost no
+       latency because the coefficients are read after the tap queue.
+     - placed timing of that path
+   * - ``rst_n`` falling 0.3 ns after a clock edge clears the macro-input
+       registers at once, so address and enables change inside the macro's
+       1 ns hold window, and a load can write the wrong word.
+     - high
+     - The macro-input registers have no reset, and the logic feeding them
+       is reset only through its data inputs from a reset whose assertion is
+       synchronized too (specification, Resets).
+     - the memory wrappers; ``reset_both`` with memory loads and reads
+       across each reset; sign-off timing, which then times every path into
+       the macro pins
+   * - Nothing said on which clk_core edge ``div_sync`` aligns the divided
+       clocks. Our clk_half could rise at ``n + 2`` and the receiver's at
+       ``n + 1``, which leaves pixel data 0.96 ns instead of 10.2 ns.
+     - high
+     - clk_half rises on edge ``n + 2`` and clk_quarter on edge ``n + 4``
+       after the edge ``n`` that samples ``div_sync``, and the stretch
+       sequence is given (specification, Realignment).
+     - ``div_sync``: the bench's receiver and column block run their own
+       dividers by that rule
+   * - ``ring_rst_n`` changing the held command to the no-op code just before
+       the core captures it lets the core take a mixture of two codes,
+       which a zero-delay simulation never shows.
+     - high
+     - The held command, address and data are never reset. Only the request
+       is, and a new command is loaded only with the synchronized
+       acknowledge low.
+     - ``reset_ring``; the crossing check, which takes the held command as
+       qualified by the request synchronizer
+   * - With 63 held cycles the filter takes the last sample at about cycle
+       1087, and the setup of the next line (four mesh reads, cold row
+       caches) takes about 15 more, so the next first beat misses its fixed
+       latency.
+     - medium
+     - The setup of the next line must fit in the 76 blank cycles together
+       with the held cycles, and a supported mesh gives no held cycle.
+     - ``workload``: the steepest supported mesh on consecutive lines, with
+       the first-beat latency checked on every line
+   * - After row 1279 the slot of row 0 of the next frame is free, so a
+       receiver that has the next frame buffered sends rows that
+       ``frame_start`` then throws away.
+     - medium
+     - ``pix_ready`` stays low after row 1279, and after reset, until the
+       writer has restarted after ``frame_start``. The first beat accepted is
+       then pixel 0 of row 0.
+     - ``frame_edges`` and ``reset_core``
+   * - In a zero-delay simulation the divided clocks rise one delta after
+       clk_core, so a divided-domain register samples the new value of a
+       clk_core register that changed on the same edge. The simulated design
+       would then differ from the silicon.
+     - medium
+     - A clk_core register read by a divided domain loads only on clk_core
+       edges that are not edges of that clock (specification, Synchronous
+       crossings).
+     - every bench run, on RTL and netlists
+
+Status of the runs
+------------------
+
+The status below is from the latest recorded run in runs/.

@@ -1,0 +1,614 @@
+Tucuman-SPR slice: specification
+================================
+
+The slice is the subpixel rendering stage of a VR micro-OLED display driver.
+It takes a frame rendered at 1280 x 1280 and resamples it to the physical
+subpixel positions of its half of a 1024 x 1024 diamond panel. The driver holds
+two slices. Each one serves 512 pixel columns, which is 1024 subpixels a line:
+a green subpixel for every pixel and a red or blue one for every pixel,
+alternating. A lens-distortion and chromatic-aberration mesh moves every sample
+position, and a separable 4 x V_TAPS polyphase filter computes each subpixel.
+
+The slice is one flat block ``spr_slice`` in IHP SG13G2 with nine single-port
+SRAMs. It runs on ``clk_core`` at 108 MHz, on two clocks divided from it on the
+block (``clk_half`` at 54 MHz and ``clk_quarter`` at 27 MHz), and on an
+asynchronous 20 MHz configuration ring (``clk_ring``). ``V_TAPS`` is 4.
+
+Ports, the ring, the registers and the outcome of every conflict are in
+*Tucuman-SPR slice: interface*. This document gives the arithmetic, the timing
+rules, the clocking, the resets and the floorplan.
+
+Data flow
+---------
+
+Pixels arrive four at a time on ``clk_half``. The line writer keeps the 704
+columns of its slice, packs eight pixels of one color into a 64-bit word and
+writes the words into six window memories, one for each color and row parity.
+The window holds 20 input rows.
+
+For each output line the position generator walks the line's 1024 subpixels.
+It interpolates the offset mesh, adds each color's offset to the subpixel's
+nominal sample position and splits the result into an integer pixel position
+and an 8-bit phase. Three fetch lanes, one for each color, read their own
+window memories into row caches and hand the 4 x V_TAPS pixels of each
+subpixel to a tap queue. The filter takes one subpixel a cycle from the queues,
+reads the coefficients of its two phases and computes a 10-bit value. The
+packer puts four subpixels into a 40-bit beat and sends one beat on each
+``clk_quarter`` edge.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - clock and reset
+     - ``spr_clock_reset``
+     - clk_core
+     - dividers with stretch-only realignment, root matching cell, bypass
+       muxes, reset synchronizers
+   * - line control
+     - ``spr_line_control``
+     - clk_core
+     - strobe registers, frame and line counters, run gating, phase replica of
+       the dividers
+   * - line writer
+     - ``spr_line_writer``
+     - clk_half
+     - input registers, column crop and edge fill, word packing, write queue
+   * - line window
+     - ``spr_line_window``
+     - clk_core
+     - six memory wrappers, read-first arbitration, slot bookkeeping
+   * - position generator
+     - ``spr_position_generator``
+     - clk_core
+     - mesh memory, bilinear interpolation, sample positions, clamps
+   * - fetch
+     - ``spr_fetch``, ``spr_fetch_lane``
+     - clk_core
+     - one lane a color with its row cache, tap queues, merge in output order
+   * - coefficients
+     - ``spr_coefficient_store``
+     - clk_core
+     - horizontal and vertical coefficient memories and their transport stages
+   * - filter
+     - ``spr_filter``
+     - clk_core
+     - 4 x V_TAPS vertical products, 4 horizontal products, rounding, clamp
+   * - packer
+     - ``spr_packer``
+     - clk_core, clk_quarter
+     - beat assembly, four-beat FIFO, output registers, line timing
+   * - ring node
+     - ``spr_ring_node``
+     - clk_ring
+     - byte ring, packet decode, request and acknowledge handshake
+   * - registers
+     - ``spr_registers``
+     - clk_core
+     - control and status registers, clamp counter, memory load port
+
+Subpixel positions
+------------------
+
+Output line ``v`` runs from 0 to 1023 and subpixel ``k`` of the line from 0 to
+1023. Subpixel ``k = 2u + j`` belongs to pixel ``u`` of the slice. For
+``j = 1`` it is green. For ``j = 0`` it is red when ``u + v`` is even and blue
+when it is odd. A line therefore starts R, G, B, G on even lines and B, G, R, G
+on odd lines.
+
+Positions are counted in quarters of a panel pixel. With ``s`` the slice index
+(register ``CONTROL.slice``), the subpixel's panel position is
+
+.. code-block:: text
+
+   Px = 4 * (512 * s + u) + (j ? 3 : 1)
+   Py = 4 * v + (j ? 3 : 1)
+
+so red and blue sit a quarter pixel right of and below the pixel's corner, and
+green three quarters. The input frame is 1.25 times the panel, so one quarter
+panel pixel is 5/16 of an input pixel, or 80/256. The nominal sample position
+in units of 1/256 input pixel, measured from the centre of input pixel 0, is
+``80 * P - 128``.
+
+Offset mesh
+~~~~~~~~~~~
+
+The mesh has 17 x 33 nodes at a pitch of 32 panel pixels (128 quarter pixels).
+Node ``(i, m)``, with ``i`` from 0 to 16 across the slice and ``m`` from 0 to 32
+down the panel, is stored at mesh address ``17 * m + i``. Each node is one
+64-bit word.
+
+.. list-table:: Mesh word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63:48
+     - ``gdx``, green horizontal offset
+     - signed, 1/256 input pixel
+   * - 47:32
+     - ``gdy``, green vertical offset
+     - signed, 1/256 input pixel
+   * - 31:24
+     - ``rdx``, red minus green, horizontal
+     - signed, 1/16 input pixel
+   * - 23:16
+     - ``rdy``, red minus green, vertical
+     - signed, 1/16 input pixel
+   * - 15:8
+     - ``bdx``, blue minus green, horizontal
+     - signed, 1/16 input pixel
+   * - 7:0
+     - ``bdy``, blue minus green, vertical
+     - signed, 1/16 input pixel
+
+The node offset of a color is ``(gdx, gdy)`` for green,
+``(gdx + 16 * rdx, gdy + 16 * rdy)`` for red and
+``(gdx + 16 * bdx, gdy + 16 * bdy)`` for blue. Interpolation uses the slice's
+own quarter-pixel coordinates:
+
+.. code-block:: text
+
+   Lx = 4 * u + (j ? 3 : 1)          0 .. 2047
+   i  = Lx >> 7     fx = Lx & 127
+   m  = Py >> 7     fy = Py & 127
+
+For each of the two components, with ``F00 = F(i, m)``, ``F10 = F(i+1, m)``,
+``F01 = F(i, m+1)`` and ``F11 = F(i+1, m+1)`` taken from the color's node
+offsets,
+
+.. code-block:: text
+
+   T   = F00*(128-fx)*(128-fy) + F10*fx*(128-fy) + F01*(128-fx)*fy + F11*fx*fy
+   off = (T + 8192) >> 14
+
+where ``>>`` is an arithmetic shift, which rounds towards minus infinity. The
+sum is exact, so an implementation may evaluate it in any order, for example
+vertically once per line and then horizontally per subpixel.
+
+Sample position and taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Sx = 80 * Px - 128 + offx       nx = Sx >> 8     phx = Sx & 255
+   Sy = 80 * Py - 128 + offy       ny = Sy >> 8     phy = Sy & 255
+
+For example, subpixel 0 of line 0 in slice 0 with a zero mesh has
+``Sx = Sy = -48``, so ``nx = ny = -1`` and both phases are 208.
+
+The horizontal taps are input columns ``nx - 1`` to ``nx + 2``. Each is turned
+into a window column ``w = c - (640 * s - 32)`` and clamped to 0 to 703. The
+window's margins already repeat the frame's edge columns (see the line
+writer), so a tap up to 32 columns outside the frame reads the edge column. A
+tap column outside 0 to 703 sets ``STATUS.col_clamp``.
+
+The vertical taps are rows ``ny - 1`` to ``ny + 2`` (in general
+``ny - (V_TAPS - 1) / 2`` onwards, with integer division). Each tap row is first
+clamped to the frame, 0 to 1279, which repeats the top and bottom rows. It is
+then clamped to the rows that the window guarantees for line ``v``:
+
+.. code-block:: text
+
+   base = (5 * v) >> 2             floor(1.25 v)
+   low  = base - 8                 high = base + 9
+
+A tap row changed by this second clamp sets ``STATUS.row_clamp``, and every
+subpixel with at least one such row adds one to ``CLAMP_COUNT``. The reach is
+therefore about seven rows each way around the nominal row, chromatic offsets
+included.
+
+Filter arithmetic
+-----------------
+
+Coefficients are 12-bit two's complement numbers with 10 fractional bits, so
+1024 is unity and the range is -2.0 to +1.999. Horizontal word ``H[p]`` holds
+tap ``c`` (column ``nx - 1 + c``) in bits ``12c+11 : 12c``. Vertical word ``V[p]``
+holds tap ``t`` (the ``t``-th tap row from the top) in bits ``12t+11 : 12t``.
+With ``p[t][c]`` the 8-bit pixel of the subpixel's color at tap row ``t`` and
+tap column ``c``:
+
+.. code-block:: text
+
+   A[c] = sum over t of V[phy][t] * p[t][c]        exact, signed
+   E[c] = (A[c] + 32) >> 6                          16-bit signed
+   B    = sum over c of H[phx][c] * E[c]            exact, signed
+   out  = clamp((B + 2048) >> 12, 0, 1023)
+
+With unity coefficients a pixel of 255 gives 1020, so the output scale is four
+times the input. No intermediate value saturates: ``|A| < 2^22`` and
+``|E| < 2^15`` for every coefficient word.
+
+Line window
+-----------
+
+Input row ``r`` of color ``C`` is stored in memory ``C`` of parity ``r mod 2``,
+in slot ``(r >> 1) mod 10``. Window column ``w`` of that row is byte ``w mod 8``
+(bits ``8b+7 : 8b``) of the word at address ``88 * slot + (w >> 3)``. Addresses
+880 to 1023 are never written.
+
+Window column ``w`` holds input column ``clamp(w + 640 * s - 32, 0, 1279)``.
+Slice 0 therefore holds input columns 0 to 671 at window columns 32 to 703 and
+repeats column 0 in window columns 0 to 31. Slice 1 holds columns 608 to 1279
+at window columns 0 to 671 and repeats column 1279 in 672 to 703.
+
+The rows of the window are released by lines:
+
+- ``frame_start`` releases every slot and sets the release bound ``R`` to 0.
+- At the ``line_start`` of line ``v``, ``R`` becomes ``max(0, base - 8)``, so
+  the rows below ``base - 8`` are released.
+- The writer may write row ``r`` only when ``r < R + 20`` and ``r <= 1279``.
+
+Line ``v`` reads rows ``base - 8`` to ``base + 9``, and the remaining two slots
+take the rows that the writer fills during the line. Because ``frame_start``
+releases every slot, it must come after the last line of the frame has ended.
+
+Row ``r`` counts as written once all 88 words of all three colors are in their
+memories. A tap row that is not written when its lane reads it sets
+``STATUS.underrun``. The subpixel's value is then unspecified, and the output
+timing does not change.
+
+Input schedule
+~~~~~~~~~~~~~~
+
+The writer is 640 clk_core cycles a row. The receiver must deliver rows 0 to
+11 between ``frame_start`` and the first ``line_start`` of the frame, which
+takes at least 7,680 cycles plus the restart delay of the writer (four
+clk_half cycles after ``frame_start``). It must then deliver at least five rows
+in every four line periods. A receiver that spreads 1280 rows evenly over a
+90 Hz frame (one row every 937.5 cycles) falls behind by 0.077 rows a line and
+underruns at about line 28, which is why the schedule is written down here and
+in the integration notes.
+
+Line writer
+-----------
+
+The writer counts 320 beats to a row and 1280 rows to a frame, both restarted
+by ``frame_start``. Beat ``b`` carries input columns ``4b`` to ``4b+3``. Slice 0
+keeps beats 0 to 167 and slice 1 keeps beats 152 to 319. Every two kept beats
+make one word per color. Slice 0 also writes window words 0 to 3 of each color
+with the row's pixel 0 repeated, and slice 1 writes words 84 to 87 with pixel
+1279 repeated, so each row gives 88 words of each color.
+
+``pix_ready`` is low:
+
+- while ``rst_n`` or its synchronizer holds the pixel domain in reset, and
+  while ``CONTROL.run`` is 0;
+- from reset, and from the acceptance of the last beat of row 1279, until the
+  writer has restarted after the next ``frame_start``;
+- at the first beat of a row whose slot is not yet free (``r >= R + 20``),
+  until it is;
+- for a beat while the write queue of that row's parity is full.
+
+The first beat accepted after ``frame_start`` is always pixel 0 to 3 of row 0.
+A ``frame_start`` in the middle of a row drops the partial row.
+
+Output line timing
+------------------
+
+Let ``e0`` be the clk_core rising edge that samples ``line_start`` high while a
+frame is running. This starts line ``v``, the number of line starts since
+``frame_start``, counted from 0. Line starts after line 1023 are ignored until
+the next ``frame_start``.
+
+The line's 256 beats are sent in order, one on each clk_quarter rising edge.
+The first leaves on the first clk_quarter rising edge at or after
+``e0 + D`` with ``D = 16`` clk_core cycles, which is 16 to 19 cycles when the
+dividers are not being realigned. It carries ``out_line = 1``. When a subpixel
+is not ready in time, the filter is held for a cycle, and a later clk_quarter
+edge sends a beat with ``out_valid = 0``. While ``out_valid`` is 0, ``out_data``
+and ``out_line`` are 0.
+
+Beat ``b`` holds subpixels ``4b`` to ``4b+3`` in ``out_data[9:0]`` up to
+``out_data[39:30]``. The last beat of the line leaves at ``e0 + L + 1020 + G``,
+where ``L`` is the first-beat latency and ``G`` the cycles lost to gaps and to
+divider stretches. It must leave no later than ``e0 + 1100``, where the next
+``line_start`` can be sampled. With ``L = 19`` and one three-cycle stretch,
+gaps may take at most 58 cycles, which is 14 beats.
+
+The fetch lanes are sized so that a supported mesh gives no gap. A mesh is
+supported when, for every color and every pair of neighbouring nodes, the
+horizontal offsets differ by at most 1024 and the vertical offsets by at most
+512 (1/256 pixel), and every vertical offset lies within plus or minus 1536.
+The position generator and the fetch lanes finish the setup of line ``v + 1``
+within the 76 cycles between the last subpixel of line ``v`` and the next
+``line_start``, including the held cycles of line ``v``.
+
+A ``line_start`` that arrives while the previous line still has beats to send
+ends that line at once and sets ``STATUS.overrun``. The unsent beats are lost.
+The new line is sent complete and with its specified values, but its first
+beat may be up to 64 cycles late. From the line after it the timing is again
+as above. A ``frame_start`` during a line ends it the same way.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - source
+     - setup / hold uncertainty (ns)
+   * - clk_core (func)
+     - 9.259
+     - port ``clk_core``
+     - 0.278 / 0.05
+   * - clk_half
+     - 18.518
+     - divide-by-2 of the clk_core root
+     - 0.556 / 0.05
+   * - clk_quarter
+     - 37.036
+     - divide-by-4 of the clk_core root
+     - 1.111 / 0.05
+   * - clk_ring
+     - 50.0
+     - port ``clk_ring``
+     - 1.5 / 0.05
+   * - clk_core (shift)
+     - 40.0
+     - port ``clk_core``
+     - 1.2 / 0.05
+
+The dividers are a toggle flop ``h`` for clk_half and a two-bit counter ``c``
+for clk_quarter, both clocked by the clk_core root. clk_half is high while
+``h = 0`` and clk_quarter while ``c`` is 0 or 1, so each rises on the edge where
+``h`` or ``c`` becomes 0. Free running, ``h`` toggles and ``c`` counts up by one
+on every edge, and all three rising edges line up every four cycles.
+
+Realignment
+~~~~~~~~~~~
+
+Let ``n`` be the clk_core edge that samples ``div_sync`` high. On every later
+edge ``t`` each divider compares itself with the offset ``o = t - n``:
+
+- ``h`` holds at 1, instead of becoming 0, while ``o`` is odd.
+- ``c`` holds at 3, instead of becoming 0, while ``o mod 4`` is not 0.
+
+Otherwise the dividers run freely. clk_half therefore rises on edge ``n + 2``
+and every second edge after it, and clk_quarter on edge ``n + 4`` and every
+fourth edge after it, from any starting phase. Only a low phase is lengthened:
+clk_half by at most one cycle and clk_quarter by at most three. A clock that is
+already in phase never changes, and each divider is realigned on its own, so
+an in-phase clk_half is never stretched because clk_quarter is out of phase.
+The neighbours' dividers follow the same rule from the same ``div_sync``
+pulse, so the divided clocks have one phase across the chip.
+
+The dividers are not reset by ``rst_n``. Their phase is undefined until the
+first ``div_sync``, which the chip gives after power-up.
+
+Roots and scan bypass
+~~~~~~~~~~~~~~~~~~~~~
+
+Every functional clock passes the same two cells at its root: one flop stage
+(the divider flop, or for clk_core and clk_ring a matching delay cell) and one
+bypass mux. With ``scan_mode = 1`` every mux selects the clk_core root ahead of
+its flop stage, so the four trees stay matched in shift mode too and every
+register shifts on clk_core at 25 MHz. All trees are built to one insertion
+target, at most 2.7 ns from the ``clk_core`` pin, divider included, with at
+most 0.6 ns of skew within each domain and between clk_core and each divided
+clock.
+
+Synchronous crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+Paths between clk_core, clk_half and clk_quarter are ordinary synchronous
+paths timed with one clk_core period. A clk_core register that a divided
+domain reads is loaded only on clk_core edges that are not edges of that
+divided clock, using a replica of the divider state in the clk_core domain.
+Its value is therefore stable around every divided edge, in silicon as in a
+zero-delay simulation, where the divided clock rises one delta after clk_core.
+The replica follows the same realignment rule from its own ``div_sync``
+register, so it matches the dividers from edge ``n + 4`` of the first
+``div_sync`` on.
+
+clk_ring is asynchronous to the others. The ring node hands each command to
+clk_core with a four-phase request and acknowledge through two-flop
+synchronizers, and the held command, address and data are the qualified
+crossing.
+
+Memory timing
+~~~~~~~~~~~~~
+
+A 1024x64 memory gives read data 7.3 ns after its clock at the slow corner,
+so read data is registered by flops placed at the macro pins. The memories
+also need about 1 ns of hold on their inputs at the slow corner, so every
+macro input is launched on the falling edge of clk_core by a register at the
+macro pins. This gives about 4 ns of hold margin and about 3.5 ns for setup.
+The request logic feeding those registers has half a period. The macro clock
+pins are balanced with the registers, with no lead.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - clk_core, clk_half, clk_quarter
+     - 24 clk_core cycles
+     - clears every register of the three domains except the dividers and
+       their replica. ``CONTROL`` returns to 0, so ``run`` is 0 and the slice
+       index is 0. ``STATUS`` and ``CLAMP_COUNT`` are cleared. ``pix_ready``,
+       ``out_valid``, ``out_line`` and ``out_data`` are 0.
+   * - ``ring_rst_n``
+     - clk_ring
+     - 4 clk_ring cycles
+     - clears the ring node's packet state, its request and its dropped flag.
+       ``ring_out`` sends idle bytes. The held command, address, data and
+       read data are not reset.
+
+Both are active low and released through a two-flop synchronizer in each
+domain. Each domain leaves reset on its own, up to three of its own clock
+edges after the release. Ordinary logic is cleared asynchronously when the
+reset falls.
+
+The memories keep their contents through both resets. To keep a falling reset
+from changing a macro input inside its setup or hold window, the macro-input
+registers have no reset, and the logic that drives them is reset only through
+its data inputs, from a second synchronizer output whose assertion is also
+synchronized. A memory access in progress when ``rst_n`` falls therefore
+completes as issued, and none starts after it.
+
+A reset of one domain alone:
+
+- ``rst_n`` alone stops the video path. The dividers keep the chip's phase, so
+  the neighbours and the receiver see no change of clk_half or clk_quarter.
+  The ring keeps running. A command whose request the core has not yet taken
+  waits, and the core performs it after its reset ends.
+- ``ring_rst_n`` alone stops the ring node. A command whose request the core
+  has already taken completes in the core, which then waits for the request to
+  fall before it lowers the acknowledge. The node issues no new request until
+  it sees the acknowledge low. Because the held command, address and data are
+  never reset, the core never performs a command that was not sent.
+
+Both minimum lengths cover the synchronizers, the handshake and the deepest
+pipeline: 24 clk_core cycles are six clk_quarter periods, which is two edges
+to assert, one to clear and three more for a divider stretch.
+
+With ``scan_mode = 1`` each domain's internal reset follows ``rst_n`` or
+``ring_rst_n`` directly, without the synchronizer, so the tester controls it.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the video receiver to the north and the
+column-data block to the south. The nine macros take 1.99 mm2 (seven
+1024x64 memories of 784.48 x 336.46 um and two 256x48 of 596.48 x 118.78 um).
+With about 0.66 mm2 of synthesized cells and 53% utilization the core is about
+5.0 mm2, roughly 5000 x 1000 um. The first synthesis sets the exact figure,
+and the outline is fixed at RTL freeze.
+
+The six window memories stand in two rows of three, red, green and blue from
+west to east, centred on the strip. The even-row memories line the north edge
+with their pins facing south (R0) and the odd-row memories line the south edge
+facing north (MX), so each color's pair faces across a logic band of about
+330 um, 250 um inside the 40 um halos. The band alone cannot hold the filter,
+so both rows open a gap of about 290 um on each side of green, which gives two
+full-height columns of about 0.29 mm2 for the filter, the packer and the tap
+queues. The mesh memory continues the north row to the west and the two
+coefficient memories continue the south row on both sides, so the north row is
+about 3,760 um long and the south row about 4,210 um.
+
+Each color's writer lane, read-data registers and row cache sit in the band
+between its two memories. The red and blue taps travel about 1.1 mm to the
+filter after their registers, and the coefficient read data 1.3 to 1.9 mm, so
+each gets one or two register stages, which cost no latency. Pixel pins for
+each color lie on the north edge above that color's memories, and the output
+pins lie at the middle of the south edge. The ring enters on the west edge
+and leaves on the east edge. Every region is checked at 65% density after
+scan, clock tree and repair growth.
+
+The power grid uses Metal1 rails, Metal5 straps that cross the memories'
+Metal4 supply pins, and TopMetal1 straps that are the block's supply pins.
+TopMetal2 belongs to the chip. Static IR drop must stay within 3% on each rail.
+
+Test
+----
+
+Scan uses eight chains clocked by clk_core through the bypass muxes in shift
+mode, with the falling-edge flops ahead of the rising-edge ones in each chain
+and no chain ending on a synchronizer's first stage. Clock gates have a test
+enable driven by ``scan_en``.
+
+Unit interfaces
+---------------
+
+All signals below are in the clk_core domain unless a clock is named. A pulse
+is high for one clk_core cycle.
+
+Line control to the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``run``
+     - ``CONTROL.run``. While it is 0 the datapath returns to its idle state.
+   * - ``slice``
+     - ``CONTROL.slice``, static while ``run`` is 1
+   * - ``frame_go``
+     - pulse in the cycle after the edge that samples an accepted
+       ``frame_start``
+   * - ``line_go``, ``line_number[9:0]``
+     - pulse in the cycle after ``e0``, with the number of the line that starts
+   * - ``line_abort``
+     - pulse when a running line is cut by ``line_start``, ``frame_start`` or
+       a cleared ``run``. The datapath drops all it holds for that line. With
+       ``line_go`` in the same cycle it then starts ``line_number`` afresh.
+
+Window read ports
+~~~~~~~~~~~~~~~~~
+
+Each of the six window memories (``m`` = 2 x color + parity, with red 0, green
+1 and blue 2) has a read port for its fetch lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``read_request[m]``, ``read_address[m][9:0]``
+     - driven straight from lane registers. The memory wrapper takes them on
+       the falling edge in the middle of the cycle.
+   * - ``read_data[m][63:0]``
+     - valid from the second rising edge after the one that launched the
+       request, and held until the next read of that memory completes
+   * - ``write_waiting[m]``
+     - a word has waited for memory ``m``. In the cycle after one in which it
+       is high the lane must not request memory ``m``.
+   * - ``rows_written[10:0]``
+     - rows of the current frame whose words are all in the memories
+
+A read always wins the memory over a write, so the read latency is fixed. A
+read and a write never meet in one cycle, and a read of a word that is being
+written returns its old contents, which only happens to a tap row that
+underruns.
+
+Datapath to packer
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``subpixel_valid``, ``subpixel_value[9:0]``
+     - the next subpixel of the running line, in order. Subpixel 0 comes no
+       earlier than the cycle after ``line_go`` and no later than the tenth
+       cycle after it, and at most one subpixel is given a cycle.
+
+The packer has room for every subpixel, so there is no backpressure.
+
+Registers to the datapath memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``memory_request``, ``memory_write``, ``memory_select[1:0]``,
+       ``memory_address[9:0]``, ``memory_write_data[63:0]``
+     - a pulse with one ring access to the mesh (select 0), horizontal (1) or
+       vertical (2) coefficients, given only while ``run`` is 0
+   * - ``memory_done``, ``memory_read_data[63:0]``
+     - pulse when the access is finished, with read data for a read
+
+Status events
+~~~~~~~~~~~~~
+
+``event_underrun``, ``event_row_clamp``, ``event_col_clamp`` and
+``event_clamp_count`` are pulses from the datapath to the registers, the last
+one for each subpixel that had at least one tap row clamped by the window.
