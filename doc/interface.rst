@@ -210,8 +210,9 @@ The status in a RESPONSE is bit 3 busy (a command is in progress), bit 2
 dropped (a WRITE or READ was dropped since the last COLLECT), bit 1 core in
 reset, bit 0 always 0. COLLECT clears the dropped flag. A WRITE or READ that
 reaches the node while it is busy, or while the core is in reset as seen
-through the node's synchronizer, is dropped. A packet cut short by an idle
-byte is discarded.
+through the node's synchronizer, is dropped. Bytes 1 to 10 are taken by their
+position after the header, whatever their bit 7, so only ``ring_rst_n`` can
+cut a packet short.
 
 Registers and memories share one 16-bit address space, all 64 bits wide:
 
@@ -280,7 +281,8 @@ Requests that meet
      - the packet is lost. A command already requested completes in the core.
    * - ``line_start`` while a line still has beats to send
      - the running line ends, ``STATUS.overrun`` is set, and the new line
-       starts
+       starts. When the next clk_core edge is a clk_quarter edge, one more
+       beat of the cut line leaves on it.
    * - ``frame_start`` while a line runs or a row arrives
      - the line ends as above and the partial row is dropped. The new frame
        starts with row 0 and line 0.

@@ -12,7 +12,8 @@ position, and a separable 4 x V_TAPS polyphase filter computes each subpixel.
 The slice is one flat block ``spr_slice`` in IHP SG13G2 with nine single-port
 SRAMs. It runs on ``clk_core`` at 108 MHz, on two clocks divided from it on the
 block (``clk_half`` at 54 MHz and ``clk_quarter`` at 27 MHz), and on an
-asynchronous 20 MHz configuration ring (``clk_ring``). ``V_TAPS`` is 4.
+asynchronous 20 MHz configuration ring (``clk_ring``). ``V_TAPS`` is 3, the
+value that brings the synthesized cell count nearest to the planned 32,000.
 
 Ports, the ring, the registers and the outcome of every conflict are in
 *Tucuman-SPR slice: interface*. This document gives the arithmetic, the timing
@@ -257,8 +258,8 @@ Input schedule
 
 The writer is 640 clk_core cycles a row. The receiver must deliver rows 0 to
 11 between ``frame_start`` and the first ``line_start`` of the frame, which
-takes at least 7,680 cycles plus the restart delay of the writer (four
-clk_half cycles after ``frame_start``). It must then deliver at least five rows
+takes at least 7,680 cycles plus the restart delay of the writer (at most
+four clk_half cycles after ``frame_start``). It must then deliver at least five rows
 in every four line periods. A receiver that spreads 1280 rows evenly over a
 90 Hz frame (one row every 937.5 cycles) falls behind by 0.077 rows a line and
 underruns at about line 28, which is why the schedule is written down here and
@@ -285,7 +286,10 @@ with the row's pixel 0 repeated, and slice 1 writes words 84 to 87 with pixel
 - for a beat while the write queue of that row's parity is full.
 
 The first beat accepted after ``frame_start`` is always pixel 0 to 3 of row 0.
-A ``frame_start`` in the middle of a row drops the partial row.
+A ``frame_start`` in the middle of a row drops the partial row, together with
+any beat taken before the writer has restarted. The edge-fill words are
+written after the row's last kept beat, while the receiver sends the other
+slice's columns, and a row counts as written after its last fill word.
 
 Output line timing
 ------------------
@@ -319,7 +323,8 @@ within the 76 cycles between the last subpixel of line ``v`` and the next
 ``line_start``, including the held cycles of line ``v``.
 
 A ``line_start`` that arrives while the previous line still has beats to send
-ends that line at once and sets ``STATUS.overrun``. The unsent beats are lost.
+ends that line and sets ``STATUS.overrun``. The unsent beats are lost, apart
+from one that may still leave on the first clk_quarter edge after it.
 The new line is sent complete and with its specified values, but its first
 beat may be up to 64 cycles late. From the line after it the timing is again
 as above. A ``frame_start`` during a line ends it the same way.
@@ -380,7 +385,9 @@ The neighbours' dividers follow the same rule from the same ``div_sync``
 pulse, so the divided clocks have one phase across the chip.
 
 The dividers are not reset by ``rst_n``. Their phase is undefined until the
-first ``div_sync``, which the chip gives after power-up.
+first ``div_sync``, which the chip gives after power-up. The chip gives at most
+one ``div_sync`` pulse in any 1,100 clk_core cycles, because the packer has room
+for one three-cycle stretch a line.
 
 Roots and scan bypass
 ~~~~~~~~~~~~~~~~~~~~~

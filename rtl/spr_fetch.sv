@@ -1,0 +1,265 @@
+// Fetch unit: one lane per color, each with its own two window memories, and
+// a tap queue per lane. The merge takes one subpixel a cycle in output order
+// from line_go, starts its coefficient reads and hands its taps to the filter
+// four cycles later, when the coefficients arrive. It also decides whether a
+// line start can use what the lanes have already fetched or must restart the
+// position generator at the new line.
+module spr_fetch #(
+    parameter int V_TAPS = 4,
+    parameter int QUEUE_DEPTH = 2,
+    parameter int GREEN_QUEUE_DEPTH = 8
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  memory_rst_n,
+    input  logic                  scan_en,
+
+    input  logic                  run,
+    input  logic                  frame_go,
+    input  logic                  line_go,
+    input  logic [9:0]            line_number,
+    input  logic                  line_abort,
+
+    output logic                  flush,
+    output logic                  restart,
+    output logic [9:0]            restart_line,
+
+    input  logic                  position_valid,
+    output logic [2:0]            lane_ready,
+    input  logic [1:0]            position_color,
+    input  logic [10:0]           position_row,
+    input  logic [V_TAPS-2:0]     position_row_steps,
+    input  logic [3:0]            position_slot,
+    input  logic [9:0]            position_column,
+    input  logic [2:0]            position_column_steps,
+    input  logic [7:0]            position_phase_x,
+    input  logic [7:0]            position_phase_y,
+    input  logic                  position_row_clamp,
+    input  logic                  position_col_clamp,
+
+    output logic [5:0]            read_request,
+    output logic [59:0]           read_address,
+    input  logic [383:0]          read_data,
+    input  logic [5:0]            write_waiting,
+    input  logic [10:0]           rows_written,
+
+    output logic                  coefficient_read,
+    output logic [7:0]            coefficient_phase_x,
+    output logic [7:0]            coefficient_phase_y,
+
+    output logic                  cancel,
+    output logic                  tap_valid,
+    output logic [32*V_TAPS-1:0]  taps,
+
+    output logic                  event_underrun,
+    output logic                  event_row_clamp,
+    output logic                  event_col_clamp,
+    output logic                  event_clamp_count
+);
+
+    localparam int TAP_BITS = 32 * V_TAPS;
+    localparam int ENTRY_WIDTH = TAP_BITS + 18;
+
+    // Lanes and queues
+    logic                   lane_underrun [3];
+    logic                   lane_tap_valid [3];
+    logic [ENTRY_WIDTH-1:0] lane_entry [3];
+    logic                   queue_available [3];
+    logic                   queue_commit [3];
+    logic                   queue_retire [3];
+    logic [ENTRY_WIDTH-1:0] commit_entry [3];
+    logic [ENTRY_WIDTH-1:0] retire_entry [3];
+
+    // Green is taken every other cycle and a credit needs six cycles to come
+    // back, so the green queue is deeper than the red and blue ones.
+    for (genvar color = 0; color < 3; color++) begin : g_color
+        localparam int DEPTH = (color == 1) ? GREEN_QUEUE_DEPTH : QUEUE_DEPTH;
+
+        logic [TAP_BITS-1:0] lane_taps;
+        logic [7:0]          lane_phase_x;
+        logic [7:0]          lane_phase_y;
+        logic                lane_row_clamp;
+        logic                lane_col_clamp;
+
+        spr_fetch_lane #(
+            .V_TAPS      (V_TAPS),
+            .QUEUE_DEPTH (DEPTH)
+        ) u_lane (
+            .clk                (clk),
+            .memory_rst_n       (memory_rst_n),
+            .scan_en            (scan_en),
+            .flush              (flush),
+            .position_valid     (position_valid && position_color == 2'(color)),
+            .position_ready     (lane_ready[color]),
+            .position_row          (position_row),
+            .position_row_steps    (position_row_steps),
+            .position_slot         (position_slot),
+            .position_column       (position_column),
+            .position_column_steps (position_column_steps),
+            .position_phase_x   (position_phase_x),
+            .position_phase_y   (position_phase_y),
+            .position_row_clamp (position_row_clamp),
+            .position_col_clamp (position_col_clamp),
+            .read_request       (read_request[2*color +: 2]),
+            .read_address       (read_address[20*color +: 20]),
+            .read_data          (read_data[128*color +: 128]),
+            .write_waiting      (write_waiting[2*color +: 2]),
+            .rows_written       (rows_written),
+            .underrun           (lane_underrun[color]),
+            .tap_valid          (lane_tap_valid[color]),
+            .taps               (lane_taps),
+            .tap_phase_x        (lane_phase_x),
+            .tap_phase_y        (lane_phase_y),
+            .tap_row_clamp      (lane_row_clamp),
+            .tap_col_clamp      (lane_col_clamp),
+            .tap_commit         (queue_commit[color])
+        );
+
+        assign lane_entry[color] = {lane_row_clamp, lane_col_clamp, lane_phase_y, lane_phase_x, lane_taps};
+
+        spr_tap_queue #(
+            .WIDTH (ENTRY_WIDTH),
+            .DEPTH (DEPTH)
+        ) u_queue (
+            .clk          (clk),
+            .memory_rst_n (memory_rst_n),
+            .scan_en      (scan_en),
+            .flush        (flush),
+            .write_valid  (lane_tap_valid[color]),
+            .write_data   (lane_entry[color]),
+            .available    (queue_available[color]),
+            .commit       (queue_commit[color]),
+            .commit_data  (commit_entry[color]),
+            .retire       (queue_retire[color]),
+            .retire_data  (retire_entry[color])
+        );
+    end
+
+    // Line start decision
+    logic        active;
+    logic [9:0]  count;
+    logic [9:0]  line;
+    logic [10:0] next_line;
+    logic        keep;
+    logic        start;
+
+    assign keep = !active && next_line == {1'b0, line_number};
+    assign start = run && line_go && !frame_go;
+    assign restart = run && (frame_go || (line_go && !keep));
+    assign restart_line = frame_go ? 10'd0 : line_number;
+    assign flush = !run || frame_go || (line_abort && !(line_go && keep)) || (line_go && !keep);
+    assign cancel = flush || line_abort;
+
+    // Merge in output order
+    logic [1:0] pop_position;
+    logic       pop_line_odd;
+    logic [1:0] pop_color;
+    logic       pop;
+
+    assign pop_position = start ? 2'd0 : count[1:0];
+    assign pop_line_odd = start ? line_number[0] : line[0];
+    assign pop_color = pop_position[0] ? 2'd1 : ((pop_position[1] ^ pop_line_odd) ? 2'd2 : 2'd0);
+    assign pop = (active || (start && keep)) && queue_available[pop_color] && !flush;
+
+    always_comb begin
+        for (int color = 0; color < 3; color++) begin
+            queue_commit[color] = pop && pop_color == 2'(color);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n) begin
+            active <= 1'b0;
+            next_line <= 11'd0;
+        end else if (frame_go || !run) begin
+            active <= 1'b0;
+            next_line <= 11'd0;
+        end else if (start) begin
+            active <= 1'b1;
+            line <= line_number;
+            count <= pop ? 10'd1 : 10'd0;
+            next_line <= {1'b0, line_number};
+        end else if (line_abort) begin
+            active <= 1'b0;
+            next_line <= 11'h7ff;
+        end else if (pop) begin
+            count <= count + 10'd1;
+            if (count == 10'h3ff) begin
+                active <= 1'b0;
+                next_line <= {1'b0, line} + 11'd1;
+            end
+        end
+    end
+
+    // Coefficient read at commit
+    logic [ENTRY_WIDTH-1:0] pop_entry;
+
+    assign pop_entry = commit_entry[pop_color];
+    assign coefficient_read = pop;
+    assign coefficient_phase_x = pop_entry[TAP_BITS +: 8];
+    assign coefficient_phase_y = pop_entry[TAP_BITS + 8 +: 8];
+
+    // Retire four cycles after commit
+    logic       retire_valid [4];
+    logic       retire_live [4];
+    logic [1:0] retire_color [4];
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            for (int s = 0; s < 4; s++) begin
+                retire_valid[s] <= 1'b0;
+                retire_live[s] <= 1'b0;
+            end
+        end else begin
+            retire_valid[0] <= pop;
+            retire_live[0] <= pop;
+            for (int s = 1; s < 4; s++) begin
+                retire_valid[s] <= retire_valid[s-1];
+                retire_live[s] <= retire_live[s-1] && !cancel;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        retire_color[0] <= pop_color;
+        for (int s = 1; s < 4; s++) begin
+            retire_color[s] <= retire_color[s-1];
+        end
+    end
+
+    always_comb begin
+        for (int color = 0; color < 3; color++) begin
+            queue_retire[color] = retire_valid[3] && retire_color[3] == 2'(color);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n) begin
+            tap_valid <= 1'b0;
+        end else begin
+            tap_valid <= retire_live[3] && !cancel;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        taps <= retire_entry[retire_color[3]][TAP_BITS-1:0];
+    end
+
+    // Status events. The clamp events are counted at commit, once for each
+    // subpixel that the filter takes, so a line fetched ahead and then
+    // restarted is not counted twice.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_underrun <= 1'b0;
+            event_row_clamp <= 1'b0;
+            event_col_clamp <= 1'b0;
+            event_clamp_count <= 1'b0;
+        end else begin
+            event_underrun <= lane_underrun[0] || lane_underrun[1] || lane_underrun[2];
+            event_row_clamp <= pop && pop_entry[TAP_BITS + 17];
+            event_col_clamp <= pop && pop_entry[TAP_BITS + 16];
+            event_clamp_count <= pop && pop_entry[TAP_BITS + 17];
+        end
+    end
+
+endmodule

@@ -1,0 +1,443 @@
+// Fetch lane of one color. A request stage compares the rows and words that
+// the next subpixel needs with the row cache tags, issues the missing reads to
+// the even and odd row memories (one each a cycle) and updates the tags at
+// once. The subpixel then runs down a delay line that matches the read latency
+// and picks its 4 x V_TAPS pixels from the cache, which the read data loads
+// directly. Reads land in the cache only after every earlier subpixel of the
+// lane has been extracted, so a fill never overwrites a word still in use.
+module spr_fetch_lane #(
+    parameter int V_TAPS = 4,
+    parameter int QUEUE_DEPTH = 4
+) (
+    input  logic                  clk,
+    input  logic                  memory_rst_n,
+    input  logic                  scan_en,
+    input  logic                  flush,
+
+    input  logic                  position_valid,
+    output logic                  position_ready,
+    input  logic [10:0]           position_row,
+    input  logic [V_TAPS-2:0]     position_row_steps,
+    input  logic [3:0]            position_slot,
+    input  logic [9:0]            position_column,
+    input  logic [2:0]            position_column_steps,
+    input  logic [7:0]            position_phase_x,
+    input  logic [7:0]            position_phase_y,
+    input  logic                  position_row_clamp,
+    input  logic                  position_col_clamp,
+
+    output logic [1:0]            read_request,
+    output logic [19:0]           read_address,
+    input  logic [127:0]          read_data,
+    input  logic [1:0]            write_waiting,
+    input  logic [10:0]           rows_written,
+    output logic                  underrun,
+
+    output logic                  tap_valid,
+    output logic [32*V_TAPS-1:0]  taps,
+    output logic [7:0]            tap_phase_x,
+    output logic [7:0]            tap_phase_y,
+    output logic                  tap_row_clamp,
+    output logic                  tap_col_clamp,
+    input  logic                  tap_commit
+);
+
+    localparam int ENTRIES = (V_TAPS <= 4) ? 4 : 8;
+    localparam int ENTRY_BITS = $clog2(ENTRIES);
+    localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+    typedef struct packed {
+        logic                 row_clamp;
+        logic                 col_clamp;
+        logic [7:0]           phase_y;
+        logic [7:0]           phase_x;
+        logic [2:0]           column_steps;
+        logic [9:0]           column;
+        logic [3:0]           slot;
+        logic [V_TAPS-2:0]    row_steps;
+        logic [10:0]          row;
+    } position_t;
+
+    typedef struct packed {
+        logic                 row_clamp;
+        logic                 col_clamp;
+        logic [7:0]           phase_y;
+        logic [7:0]           phase_x;
+        logic [39:0]          columns;
+        logic [4*V_TAPS-1:0]  slots;
+        logic [11*V_TAPS-1:0] rows;
+    } request_t;
+
+    typedef struct packed {
+        logic                        row_clamp;
+        logic                        col_clamp;
+        logic [7:0]                  phase_y;
+        logic [7:0]                  phase_x;
+        logic [15:0]                 selects;
+        logic [ENTRY_BITS*V_TAPS-1:0] entries;
+    } extract_t;
+
+    // Two-entry input buffer and request register. The buffer lets the
+    // position generator go on while the lane is busy with a word change.
+    position_t position_request;
+    position_t waiting [2];
+    request_t  decoded;
+    request_t  current;
+    logic     waiting_valid [2];
+    logic     current_valid;
+    logic     current_load;
+    logic     take;
+    logic     advance;
+    logic     push;
+
+    assign position_request = {position_row_clamp, position_col_clamp, position_phase_y, position_phase_x,
+                               position_column_steps, position_column, position_slot, position_row_steps,
+                               position_row};
+    assign position_ready = !waiting_valid[1];
+    assign push = position_valid && position_ready;
+    assign current_load = !current_valid || advance;
+    assign take = current_load && waiting_valid[0];
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            waiting_valid[0] <= 1'b0;
+            waiting_valid[1] <= 1'b0;
+            current_valid <= 1'b0;
+        end else begin
+            if (current_load) begin
+                current_valid <= waiting_valid[0];
+            end
+            if (take) begin
+                waiting_valid[0] <= waiting_valid[1] || push;
+                waiting_valid[1] <= waiting_valid[1] && push;
+            end else if (push) begin
+                waiting_valid[0] <= 1'b1;
+                waiting_valid[1] <= waiting_valid[0];
+            end
+        end
+    end
+
+    // Position record decode
+    logic [V_TAPS-1:0] row_steps;
+    logic [3:0]        column_steps;
+    logic [2:0]        row_count;
+    logic [1:0]        slot_step;
+    logic [4:0]        slot_sum;
+    logic [1:0]        column_count;
+
+    assign row_steps = {waiting[0].row_steps, 1'b0};
+    assign column_steps = {waiting[0].column_steps, 1'b0};
+
+    always_comb begin
+        decoded.row_clamp = waiting[0].row_clamp;
+        decoded.col_clamp = waiting[0].col_clamp;
+        decoded.phase_y = waiting[0].phase_y;
+        decoded.phase_x = waiting[0].phase_x;
+        row_count = 3'd0;
+        for (int t = 0; t < V_TAPS; t++) begin
+            row_count = row_count + 3'(row_steps[t]);
+            slot_step = 2'(({2'b0, waiting[0].row[0]} + row_count) >> 1);
+            slot_sum = {1'b0, waiting[0].slot} + {3'b0, slot_step};
+            decoded.rows[11*t +: 11] = waiting[0].row + 11'(row_count);
+            decoded.slots[4*t +: 4] = (slot_sum >= 5'd10) ? 4'(slot_sum - 5'd10) : slot_sum[3:0];
+        end
+        column_count = 2'd0;
+        for (int c = 0; c < 4; c++) begin
+            column_count = column_count + 2'(column_steps[c]);
+            decoded.columns[10*c +: 10] = waiting[0].column + 10'(column_count);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (current_load) begin
+            current <= decoded;
+        end
+        if (take) begin
+            waiting[0] <= waiting_valid[1] ? waiting[1] : position_request;
+            waiting[1] <= position_request;
+        end else if (push) begin
+            if (waiting_valid[0]) begin
+                waiting[1] <= position_request;
+            end else begin
+                waiting[0] <= position_request;
+            end
+        end
+    end
+
+    // Row cache tags. A word read before its row was written (tag_early)
+    // still hits while the row is unwritten, so an underrun costs no extra
+    // reads, and misses once the row is written, so it is read again.
+    logic                  tag_valid [ENTRIES][2];
+    logic [10:0]           tag_row [ENTRIES][2];
+    logic [6:0]            tag_word [ENTRIES][2];
+    logic                  tag_early [ENTRIES][2];
+
+    // Needed words and misses
+    logic [10:0]           rows [V_TAPS];
+    logic [3:0]            slots [V_TAPS];
+    logic [ENTRY_BITS-1:0] entries [V_TAPS];
+    logic [6:0]            word_low;
+    logic [6:0]            word_high;
+    logic [6:0]            words [2];
+    logic                  word_needed [2];
+    logic                  duplicate [V_TAPS];
+    logic                  written [V_TAPS];
+    logic                  miss [V_TAPS][2];
+
+    assign word_low = current.columns[9:3];
+    assign word_high = current.columns[39:33];
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            word_needed[p] = (word_low[0] == 1'(p)) || (word_high[0] == 1'(p));
+            words[p] = (word_low[0] == 1'(p)) ? word_low : word_high;
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            rows[t] = current.rows[11*t +: 11];
+            slots[t] = current.slots[4*t +: 4];
+            entries[t] = rows[t][ENTRY_BITS-1:0];
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            written[t] = rows[t] < rows_written;
+        end
+        duplicate[0] = 1'b0;
+        for (int t = 1; t < V_TAPS; t++) begin
+            duplicate[t] = rows[t] == rows[t-1];
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            for (int p = 0; p < 2; p++) begin
+                miss[t][p] = current_valid && word_needed[p] && !duplicate[t]
+                          && !(tag_valid[entries[t]][p]
+                               && !(tag_early[entries[t]][p] && written[t])
+                               && tag_row[entries[t]][p] == rows[t]
+                               && tag_word[entries[t]][p] == words[p]);
+            end
+        end
+    end
+
+    // One read a memory a cycle, lowest tap first
+    logic                  pick_found [2];
+    logic [2:0]            pick_tap [2];
+    logic                  pick_parity [2];
+    logic                  issue [2];
+    logic                  covered;
+    logic [10:0]           issue_row [2];
+    logic [3:0]            issue_slot [2];
+    logic [9:0]            issue_address [2];
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            pick_found[b] = 1'b0;
+            pick_tap[b] = 3'd0;
+            pick_parity[b] = 1'b0;
+            for (int t = V_TAPS - 1; t >= 0; t--) begin
+                for (int p = 1; p >= 0; p--) begin
+                    if (miss[t][p] && rows[t][0] == 1'(b)) begin
+                        pick_found[b] = 1'b1;
+                        pick_tap[b] = 3'(t);
+                        pick_parity[b] = 1'(p);
+                    end
+                end
+            end
+            issue[b] = pick_found[b] && !write_waiting[b] && !flush;
+            issue_row[b] = rows[0];
+            issue_slot[b] = slots[0];
+            for (int t = 1; t < V_TAPS; t++) begin
+                if (pick_tap[b] == 3'(t)) begin
+                    issue_row[b] = rows[t];
+                    issue_slot[b] = slots[t];
+                end
+            end
+            issue_address[b] = 10'(issue_slot[b]) * 10'd88 + 10'(words[pick_parity[b]]);
+        end
+        covered = 1'b1;
+        for (int t = 0; t < V_TAPS; t++) begin
+            for (int p = 0; p < 2; p++) begin
+                if (miss[t][p]
+                    && !(issue[rows[t][0]] && pick_tap[rows[t][0]] == 3'(t) && pick_parity[rows[t][0]] == 1'(p))) begin
+                    covered = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Credits for the tap queue. A credit comes back at commit, before the
+    // entry retires, because a subpixel that advances after the commit reaches
+    // the queue one cycle after that entry has left it.
+    logic [CREDIT_BITS-1:0] outstanding;
+
+    assign advance = current_valid && covered && (outstanding < CREDIT_BITS'(QUEUE_DEPTH)) && !flush;
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            outstanding <= '0;
+        end else if (advance && !tap_commit) begin
+            outstanding <= outstanding + 1'b1;
+        end else if (!advance && tap_commit) begin
+            outstanding <= outstanding - 1'b1;
+        end
+    end
+
+    // Tag update at issue
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                tag_valid[e][0] <= 1'b0;
+                tag_valid[e][1] <= 1'b0;
+            end
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                if (issue[b]) begin
+                    tag_valid[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            if (issue[b]) begin
+                tag_row[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= issue_row[b];
+                tag_early[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= issue_row[b] >= rows_written;
+                tag_word[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= words[pick_parity[b]];
+            end
+        end
+    end
+
+    // Read requests and fill pipeline
+    logic                  fill_valid [3][2];
+    logic [ENTRY_BITS-1:0] fill_entry [3][2];
+    logic                  fill_parity [3][2];
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            underrun <= 1'b0;
+            for (int s = 0; s < 3; s++) begin
+                fill_valid[s][0] <= 1'b0;
+                fill_valid[s][1] <= 1'b0;
+            end
+        end else begin
+            underrun <= (issue[0] && issue_row[0] >= rows_written) || (issue[1] && issue_row[1] >= rows_written)
+                     || (advance && !written[V_TAPS-1]);
+            for (int b = 0; b < 2; b++) begin
+                fill_valid[0][b] <= issue[b];
+                fill_valid[1][b] <= fill_valid[0][b];
+                fill_valid[2][b] <= fill_valid[1][b];
+            end
+        end
+    end
+
+    assign read_request = {fill_valid[0][1], fill_valid[0][0]};
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            read_address[10*b +: 10] <= issue_address[b];
+            fill_entry[0][b] <= issue_row[b][ENTRY_BITS-1:0];
+            fill_parity[0][b] <= pick_parity[b];
+            fill_entry[1][b] <= fill_entry[0][b];
+            fill_parity[1][b] <= fill_parity[0][b];
+            fill_entry[2][b] <= fill_entry[1][b];
+            fill_parity[2][b] <= fill_parity[1][b];
+        end
+    end
+
+    // Row cache words
+    logic [63:0] cache [ENTRIES][2];
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        for (genvar p = 0; p < 2; p++) begin : g_word
+            logic        word_clock;
+            logic        word_enable;
+            logic [63:0] word;
+
+            assign word_enable = fill_valid[2][e % 2]
+                              && fill_entry[2][e % 2] == ENTRY_BITS'(e)
+                              && fill_parity[2][e % 2] == 1'(p);
+
+            spr_clock_gate u_gate (
+                .clock_in    (clk),
+                .enable      (word_enable),
+                .test_enable (scan_en),
+                .clock_out   (word_clock)
+            );
+
+            always_ff @(posedge word_clock) begin
+                word <= read_data[64*(e % 2) +: 64];
+            end
+
+            assign cache[e][p] = word;
+        end
+    end
+
+    // Delay line to extraction
+    extract_t delay [4];
+    logic     delay_valid [4];
+    extract_t request_extract;
+
+    always_comb begin
+        request_extract.row_clamp = current.row_clamp;
+        request_extract.col_clamp = current.col_clamp;
+        request_extract.phase_y = current.phase_y;
+        request_extract.phase_x = current.phase_x;
+        for (int c = 0; c < 4; c++) begin
+            request_extract.selects[4*c +: 4] = current.columns[10*c +: 4];
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            request_extract.entries[ENTRY_BITS*t +: ENTRY_BITS] = entries[t];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n || flush) begin
+            for (int s = 0; s < 4; s++) begin
+                delay_valid[s] <= 1'b0;
+            end
+        end else begin
+            delay_valid[0] <= advance;
+            for (int s = 1; s < 4; s++) begin
+                delay_valid[s] <= delay_valid[s-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        delay[0] <= request_extract;
+        for (int s = 1; s < 4; s++) begin
+            delay[s] <= delay[s-1];
+        end
+    end
+
+    // Extraction
+    logic [ENTRY_BITS-1:0] extract_entries [V_TAPS];
+    logic [3:0]            extract_selects [4];
+    logic [7:0]            pixels [V_TAPS][4];
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            extract_selects[c] = delay[3].selects[4*c +: 4];
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            extract_entries[t] = delay[3].entries[ENTRY_BITS*t +: ENTRY_BITS];
+            for (int c = 0; c < 4; c++) begin
+                pixels[t][c] = cache[extract_entries[t]][extract_selects[c][3]][8*extract_selects[c][2:0] +: 8];
+            end
+        end
+    end
+
+    // The queue is written straight from the extraction, so this path also
+    // carries the red and blue taps across the block to the filter.
+    assign tap_valid = delay_valid[3];
+    assign tap_phase_x = delay[3].phase_x;
+    assign tap_phase_y = delay[3].phase_y;
+    assign tap_row_clamp = delay[3].row_clamp;
+    assign tap_col_clamp = delay[3].col_clamp;
+
+    always_comb begin
+        for (int t = 0; t < V_TAPS; t++) begin
+            for (int c = 0; c < 4; c++) begin
+                taps[8*(4*t + c) +: 8] = pixels[t][c];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,169 @@
+// Packer from the filter's subpixels to 40-bit output beats on clk_quarter.
+// Four subpixels make a beat, which waits in a four-beat FIFO and then in a
+// staging register until the next clk_quarter edge takes it. The first beat of
+// a line may enter staging from the fifteenth edge after e0, so it leaves on the
+// first clk_quarter edge at or after e0 + 16. Staging changes only on edges that
+// are not clk_quarter edges, and it holds zeros on edges without a beat.
+module spr_packer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        clk_quarter,
+    input  logic        quarter_rst_n,
+    input  logic        quarter_edge_next,
+    input  logic        run,
+    input  logic        line_go,
+    input  logic        line_abort,
+    input  logic        subpixel_valid,
+    input  logic [9:0]  subpixel_value,
+    output logic        line_active,
+    output logic [39:0] out_data,
+    output logic        out_valid,
+    output logic        out_line
+);
+
+    localparam logic [3:0] FIRST_BEAT_WAIT = 4'd13;
+
+    logic        clear;
+    logic [29:0] assembly;
+    logic [1:0]  assembly_count;
+    logic        first_pending;
+    logic        push;
+    logic        pop;
+    logic [40:0] fifo_entry [4];
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic [2:0]  fifo_count;
+    logic [3:0]  wait_count;
+    logic        sending;
+    logic [7:0]  sent_count;
+    logic        staging_valid;
+    logic        staging_line;
+    logic [39:0] staging_data;
+    logic        staging_taken;
+    logic        staging_free;
+    logic        send;
+
+    assign clear = line_go | line_abort | ~run;
+
+    // Beat assembly, subpixel 4b + i in bits 10i + 9 : 10i
+    assign push = subpixel_valid & line_active & (assembly_count == 2'd3) & ~clear;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            assembly_count <= 2'd0;
+            first_pending <= 1'b0;
+        end else if (clear) begin
+            assembly_count <= 2'd0;
+            first_pending <= 1'b1;
+        end else if (subpixel_valid && line_active) begin
+            assembly_count <= assembly_count + 2'd1;
+            if (push) begin
+                first_pending <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (subpixel_valid) begin
+            assembly <= {subpixel_value, assembly[29:10]};
+        end
+    end
+
+    // Beat FIFO
+    always_ff @(posedge clk) begin
+        if (push) begin
+            fifo_entry[write_pointer] <= {first_pending, subpixel_value, assembly};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            fifo_count <= 3'd0;
+        end else if (clear) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            fifo_count <= 3'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 2'd1;
+            end
+            fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // Line timing from e0 + 1, the edge that sees line_go
+    assign sending = line_active & (wait_count == 4'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_count <= 4'd0;
+        end else if (line_go) begin
+            wait_count <= FIRST_BEAT_WAIT;
+        end else if (wait_count != 4'd0) begin
+            wait_count <= wait_count - 4'd1;
+        end
+    end
+
+    // A staged beat is sent on the clk_quarter edge that follows
+    assign send = quarter_edge_next & staging_valid & ~staging_taken & ~clear;
+    assign staging_free = ~staging_valid | staging_taken;
+    assign pop = ~quarter_edge_next & ~clear & staging_free & sending & (fifo_count != 3'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_active <= 1'b0;
+            sent_count <= 8'd0;
+        end else if (line_go) begin
+            line_active <= 1'b1;
+            sent_count <= 8'd0;
+        end else if (clear) begin
+            line_active <= 1'b0;
+        end else if (send) begin
+            sent_count <= sent_count + 8'd1;
+            if (sent_count == 8'd255) begin
+                line_active <= 1'b0;
+            end
+        end
+    end
+
+    // Staging, read by clk_quarter
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staging_valid <= 1'b0;
+            staging_line <= 1'b0;
+            staging_data <= 40'd0;
+            staging_taken <= 1'b0;
+        end else if (quarter_edge_next) begin
+            staging_taken <= staging_valid;
+        end else if (clear) begin
+            staging_valid <= 1'b0;
+            staging_line <= 1'b0;
+            staging_data <= 40'd0;
+            staging_taken <= 1'b0;
+        end else if (staging_free) begin
+            staging_valid <= pop;
+            staging_line <= pop & fifo_entry[read_pointer][40];
+            staging_data <= pop ? fifo_entry[read_pointer][39:0] : 40'd0;
+            staging_taken <= 1'b0;
+        end
+    end
+
+    // Output registers
+    always_ff @(posedge clk_quarter or negedge quarter_rst_n) begin
+        if (!quarter_rst_n) begin
+            out_valid <= 1'b0;
+            out_line <= 1'b0;
+            out_data <= 40'd0;
+        end else begin
+            out_valid <= staging_valid;
+            out_line <= staging_line;
+            out_data <= staging_data;
+        end
+    end
+
+endmodule
