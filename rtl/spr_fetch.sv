@@ -61,6 +61,8 @@ module spr_fetch #(
     localparam int ENTRY_WIDTH = TAP_BITS + 18;
 
     // Lanes and queues
+    logic                   line_open;
+    logic                   restart_open;
     logic                   lane_underrun [3];
     logic                   lane_tap_valid [3];
     logic [ENTRY_WIDTH-1:0] lane_entry [3];
@@ -83,7 +85,8 @@ module spr_fetch #(
 
         spr_fetch_lane #(
             .V_TAPS      (V_TAPS),
-            .QUEUE_DEPTH (DEPTH)
+            .QUEUE_DEPTH (DEPTH),
+            .LINE_SUBPIXELS ((color == 1) ? 512 : 256)
         ) u_lane (
             .clk                (clk),
             .memory_rst_n       (memory_rst_n),
@@ -105,6 +108,8 @@ module spr_fetch #(
             .read_data          (read_data[128*color +: 128]),
             .write_waiting      (write_waiting[2*color +: 2]),
             .rows_written       (rows_written),
+            .line_open          (line_open),
+            .restart_open       (restart_open),
             .underrun           (lane_underrun[color]),
             .tap_valid          (lane_tap_valid[color]),
             .taps               (lane_taps),
@@ -190,6 +195,10 @@ module spr_fetch #(
             end
         end
     end
+
+    // Line starts seen by the lanes
+    assign line_open = start && keep && !flush;
+    assign restart_open = run && line_go && !frame_go;
 
     // Coefficient read at commit
     logic [ENTRY_WIDTH-1:0] pop_entry;

@@ -7,7 +7,8 @@
 // lane has been extracted, so a fill never overwrites a word still in use.
 module spr_fetch_lane #(
     parameter int V_TAPS = 4,
-    parameter int QUEUE_DEPTH = 4
+    parameter int QUEUE_DEPTH = 4,
+    parameter int LINE_SUBPIXELS = 256
 ) (
     input  logic                  clk,
     input  logic                  memory_rst_n,
@@ -31,6 +32,8 @@ module spr_fetch_lane #(
     input  logic [127:0]          read_data,
     input  logic [1:0]            write_waiting,
     input  logic [10:0]           rows_written,
+    input  logic                  line_open,
+    input  logic                  restart_open,
     output logic                  underrun,
 
     output logic                  tap_valid,
@@ -266,7 +269,39 @@ module spr_fetch_lane #(
     // the queue one cycle after that entry has left it.
     logic [CREDIT_BITS-1:0] outstanding;
 
-    assign advance = current_valid && covered && (outstanding < CREDIT_BITS'(QUEUE_DEPTH)) && !flush;
+    // Lines started and entered. lines_open counts the lines that the merge
+    // has started minus the lines this lane has entered, so the current
+    // subpixel's line has started when it is at least 1 for a line's first
+    // subpixel and at least 0 inside a line.
+    logic [8:0]        line_count;
+    logic signed [2:0] lines_open;
+    logic              entering;
+    logic              line_started;
+
+    assign entering = advance && line_count == 9'd0;
+    assign line_started = (line_count == 9'd0) ? (lines_open >= 3'sd1) : (lines_open >= 3'sd0);
+
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n) begin
+            line_count <= 9'd0;
+            lines_open <= 3'sd0;
+        end else if (flush) begin
+            line_count <= 9'd0;
+            lines_open <= restart_open ? 3'sd1 : 3'sd0;
+        end else begin
+            if (advance) begin
+                line_count <= (line_count == 9'(LINE_SUBPIXELS - 1)) ? 9'd0 : line_count + 9'd1;
+            end
+            lines_open <= lines_open + (line_open ? 3'sd1 : 3'sd0) - (entering ? 3'sd1 : 3'sd0);
+        end
+    end
+
+    // A subpixel whose rows are not written yet waits while its line has not
+    // started, because the lanes run ahead into rows that the writer has
+    // still to deliver. Once the line runs it goes on unwritten, as an
+    // underrun, so that the output keeps its timing.
+    assign advance = current_valid && covered && (outstanding < CREDIT_BITS'(QUEUE_DEPTH)) && !flush
+                  && (written[V_TAPS-1] || line_started);
 
     always_ff @(posedge clk) begin
         if (!memory_rst_n || flush) begin
@@ -317,8 +352,7 @@ module spr_fetch_lane #(
                 fill_valid[s][1] <= 1'b0;
             end
         end else begin
-            underrun <= (issue[0] && issue_row[0] >= rows_written) || (issue[1] && issue_row[1] >= rows_written)
-                     || (advance && !written[V_TAPS-1]);
+            underrun <= advance && !written[V_TAPS-1];
             for (int b = 0; b < 2; b++) begin
                 fill_valid[0][b] <= issue[b];
                 fill_valid[1][b] <= fill_valid[0][b];
