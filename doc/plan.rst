@@ -249,9 +249,12 @@ take the rows that the writer fills during the line. Because ``frame_start``
 releases every slot, it must come after the last line of the frame has ended.
 
 Row ``r`` counts as written once all 88 words of all three colors are in their
-memories. A tap row that is not written when its lane reads it sets
-``STATUS.underrun``. The subpixel's value is then unspecified, and the output
-timing does not change.
+memories. The fetch lanes run ahead of the filter into the next line, so a
+lane that meets a tap row that is not yet written waits for it while the
+subpixel's line has not started. Once the line has started, such a subpixel
+goes on with an unspecified value and sets ``STATUS.underrun``. The beats keep
+their timing apart from the first few of a line that starts with the lanes
+waiting, which can leave with gaps.
 
 Input schedule
 ~~~~~~~~~~~~~~
