@@ -289,8 +289,11 @@ with the row's pixel 0 repeated, and slice 1 writes words 84 to 87 with pixel
 - for a beat while the write queue of that row's parity is full.
 
 The first beat accepted after ``frame_start`` is always pixel 0 to 3 of row 0.
-A ``frame_start`` in the middle of a row drops the partial row, together with
-any beat taken before the writer has restarted. The edge-fill words are
+A ``frame_start`` in the middle of a row drops the partial row. Beats taken on
+clk_half edges up to and including the first one at or after the edge that
+samples ``frame_start`` belong to the dropped row, and the beat taken on the
+next clk_half edge is pixel 0 to 3 of row 0. A receiver that restarts on the
+first clk_half edge at or after ``frame_start`` therefore loses nothing. The edge-fill words are
 written after the row's last kept beat, while the receiver sends the other
 slice's columns, and a row counts as written after its last fill word.
 

@@ -91,7 +91,8 @@ module spr_line_control (
 
     // Copies for clk_half, loaded only on clk_core edges that are not clk_half
     // edges. In a zero-delay simulation clk_half rises a delta after clk_core and
-    // would otherwise see the value loaded on its own edge.
+    // would otherwise see the value loaded on its own edge. The frame copy takes
+    // the toggle's next value, so the writer restarts before row 0 can arrive.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             writer_run <= 1'b0;
@@ -100,7 +101,7 @@ module spr_line_control (
         end else if (!half_edge_next) begin
             writer_run <= control_run;
             writer_slice <= control_slice;
-            writer_frame <= frame_toggle;
+            writer_frame <= frame_toggle ^ frame_go;
         end
     end
 

@@ -86,7 +86,7 @@ module spr_line_writer (
             frame_seen <= writer_frame;
             if (restart) begin
                 active <= writer_run;
-                beat <= 9'd0;
+                beat <= {8'd0, accept};
                 row <= 11'd0;
                 slot_base <= 10'd0;
             end else if (!writer_run) begin
@@ -123,17 +123,19 @@ module spr_line_writer (
     // Input registers
     always_ff @(posedge clk) begin
         beat_data <= pix_data;
-        beat_index <= beat;
-        beat_parity <= row[0];
-        beat_base <= slot_base;
+        beat_index <= restart ? 9'd0 : beat;
+        beat_parity <= row[0] & ~restart;
+        beat_base <= restart ? 10'd0 : slot_base;
     end
 
-    // A beat taken on the restart edge belongs to the dropped row
+    // The writer restarts on the clk_half edge after the one that sees
+    // frame_start, the first on which the receiver can offer row 0, so a beat
+    // taken on the restart edge is beat 0 of row 0.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_taken <= 1'b0;
         end else begin
-            beat_taken <= accept & ~restart;
+            beat_taken <= accept;
         end
     end
 
