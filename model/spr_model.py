@@ -13,7 +13,7 @@ BEATS = 256
 MESH_COLUMNS = 17
 MESH_ROWS = 33
 V_TAPS = 3
-FIRST_BEAT_DELAY = 16
+FIRST_BEAT_DELAY = 18
 
 RED, GREEN, BLUE = 0, 1, 2
 
@@ -371,8 +371,9 @@ def self_check(corrupt=False, samples=600, seed=1):
     # First-beat latency over the four line_start phases
     _, quarter = divider_edges(200, {3})
     latencies = {first_beat_edge(e0, quarter) - e0 for e0 in range(40, 44)}
-    if latencies != {16, 17, 18, 19}:
-        failures.append(f"first-beat latencies {sorted(latencies)}, not 16 to 19")
+    expected = set(range(FIRST_BEAT_DELAY, FIRST_BEAT_DELAY + 4))
+    if latencies != expected:
+        failures.append(f"first-beat latencies {sorted(latencies)}, not {sorted(expected)}")
 
     # Packet forwarding
     sample = packet(OP_WRITE, 3, 0x1234, 0x0102030405060708)

@@ -6,7 +6,7 @@ module spr_slice_tb;
   localparam int BEATS_PER_LINE = 256;
   localparam int BEATS_PER_ROW = 320;
   localparam int FRAME_ROWS = 1280;
-  localparam int FIRST_BEAT_DELAY = 16;
+  localparam int FIRST_BEAT_DELAY = 18;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 4;
 
@@ -302,7 +302,7 @@ module spr_slice_tb;
   int lines_checked = 0;
   int worst_line_cycles = 0;
   int worst_first_beat = 0;
-  int latency_seen [16:19];
+  int latency_seen [FIRST_BEAT_DELAY:FIRST_BEAT_DELAY + 3];
   int gap_beats = 0;
   int previous_quarter_edge = 0;
 
@@ -349,15 +349,15 @@ module spr_slice_tb;
         return;
       end
       if (line_first_edge < 0 || launch < line_first_edge)
-        fail($sformatf("first beat at cycle %0d, before the first clk_quarter edge at or after e0 + 16 (e0 %0d)",
-                       launch, line_e0));
+        fail($sformatf("first beat at cycle %0d, before the first clk_quarter edge at or after e0 + %0d (e0 %0d)",
+                       launch, FIRST_BEAT_DELAY, line_e0));
       else if (launch != line_first_edge && !line_gaps && !line_late)
         fail($sformatf("first beat at cycle %0d, expected %0d (e0 %0d)", launch,
                        line_first_edge, line_e0));
       if (!line_late && !line_gaps && launch == line_first_edge) begin
         if (launch - line_e0 > worst_first_beat)
           worst_first_beat = launch - line_e0;
-        if (launch - line_e0 >= 16 && launch - line_e0 <= 19)
+        if (launch - line_e0 >= FIRST_BEAT_DELAY && launch - line_e0 <= FIRST_BEAT_DELAY + 3)
           latency_seen[launch - line_e0]++;
       end
       line_pending = 1'b0;
@@ -1067,7 +1067,7 @@ module spr_slice_tb;
     for (int n = 0; n < line_count; n++)
       start_line(n, LINE_CHECKED, 1'b0, 1'b0, n == 0 ? -1 : line_e0 + 1101);
     wait_line_done();
-    for (int latency = 16; latency <= 19; latency++)
+    for (int latency = FIRST_BEAT_DELAY; latency <= FIRST_BEAT_DELAY + 3; latency++)
       if (latency_seen[latency] == 0)
         fail($sformatf("no line with first-beat latency %0d", latency));
     expect_clean_status("STATUS after the phase lines");
@@ -1188,7 +1188,7 @@ module spr_slice_tb;
     load_count = params[1];
     line_count = params[2];
     pixel_seed = params[3];
-    for (int n = 16; n <= 19; n++)
+    for (int n = FIRST_BEAT_DELAY; n <= FIRST_BEAT_DELAY + 3; n++)
       latency_seen[n] = 0;
 
     // Chip phases start anywhere until the first div_sync
