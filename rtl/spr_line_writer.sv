@@ -69,6 +69,15 @@ module spr_line_writer (
     logic [63:0] pair_green;
     logic [63:0] pair_blue;
 
+    // Local slice copy
+    // The slice index is static while run is 1. A copy in this domain keeps
+    // its fanout tree off the clk_core to clk_half path.
+    logic        slice;
+
+    always_ff @(posedge clk) begin
+        slice <= writer_slice;
+    end
+
     // Beat position
     assign restart = writer_frame ^ frame_seen;
     assign accept = pix_valid & pix_ready;
@@ -140,24 +149,24 @@ module spr_line_writer (
     end
 
     // Column crop
-    assign kept = writer_slice ? (beat_index >= 9'd152) : (beat_index <= 9'd167);
-    assign last_kept = writer_slice ? (beat_index == LAST_BEAT) : (beat_index == 9'd167);
-    assign fill_source = writer_slice ? (beat_index == LAST_BEAT) : (beat_index == 9'd0);
+    assign kept = slice ? (beat_index >= 9'd152) : (beat_index <= 9'd167);
+    assign last_kept = slice ? (beat_index == LAST_BEAT) : (beat_index == 9'd167);
+    assign fill_source = slice ? (beat_index == LAST_BEAT) : (beat_index == 9'd0);
     assign pair_done = beat_taken & kept & beat_index[0];
-    assign pair_index = writer_slice ? beat_index[7:1] - 7'd76 : beat_index[7:1] + 7'd4;
+    assign pair_index = slice ? beat_index[7:1] - 7'd76 : beat_index[7:1] + 7'd4;
 
     always_ff @(posedge clk) begin
         if (beat_taken && kept && !beat_index[0]) begin
             first_half <= beat_data;
         end
         if (beat_taken && fill_source) begin
-            fill_pixel <= writer_slice ? beat_data[95:72] : beat_data[23:0];
+            fill_pixel <= slice ? beat_data[95:72] : beat_data[23:0];
         end
     end
 
     // Edge fill, one word every second edge to keep the window's pace
     assign fill_emit = fill_active & ~fill_wait;
-    assign fill_index = writer_slice ? 7'd84 + {5'd0, fill_count} : {5'd0, fill_count};
+    assign fill_index = slice ? 7'd84 + {5'd0, fill_count} : {5'd0, fill_count};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
