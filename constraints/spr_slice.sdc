@@ -1,0 +1,154 @@
+# spr_slice constraints for the func and shift modes
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "spr_slice.sdc: unknown mode $mode"
+}
+
+# Clock roots
+set core_root [get_ports clk_core]
+set half_root [get_pins u_clock.u_half_mux.u_cell/X]
+set quarter_root [get_pins u_clock.u_quarter_mux.u_cell/X]
+
+# clk_core
+if {$mode eq "func"} {
+    create_clock -name clk_core -period 9.259 $core_root
+    set_clock_uncertainty -setup 0.278 [get_clocks clk_core]
+} else {
+    create_clock -name clk_core -period 40.0 $core_root
+    set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+}
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_half and clk_quarter
+# The dividers are clocked by the clk_core port net ahead of the root delay
+# cell, so both clocks take their source latency from that pin. Their outputs
+# pass the bypass muxes, where the clocks are defined.
+if {$mode eq "func"} {
+    create_generated_clock -name clk_half -source $core_root -divide_by 2 $half_root
+    set_clock_uncertainty -setup 0.556 [get_clocks clk_half]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
+
+    create_generated_clock -name clk_quarter -source $core_root -divide_by 4 $quarter_root
+    set_clock_uncertainty -setup 1.111 [get_clocks clk_quarter]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_quarter]
+}
+
+# clk_ring
+if {$mode eq "func"} {
+    create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
+    set_clock_uncertainty -setup 1.5 [get_clocks clk_ring]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test mode
+# scan_mode selects the clk_core root at every bypass mux and the direct
+# resets, so it is held per mode.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_mode]
+
+# The timer's clock network ignores case analysis, so clk_core would also be
+# seen on every clk_ring register through the ring mux's shift input. That arc
+# is cut by name in func, where scan_mode already holds it off.
+if {$mode eq "func"} {
+    set_disable_timing -from A1 -to X [get_cells u_clock.u_ring_mux.u_cell]
+}
+
+# The flow leaves scan_en free so that the shift paths get hold repair in the
+# functional run. Sign-off holds it per mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+set pixel_inputs [get_ports {pix_data[*] pix_valid}]
+set strobe_inputs [get_ports {line_start frame_start div_sync}]
+set subpixel_outputs [get_ports {out_data[*] out_valid out_line}]
+set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set reset_inputs [get_ports {rst_n ring_rst_n}]
+
+if {$mode eq "func"} {
+    # Pixel input on clk_half
+    set half_arrival [at_mean_arrival clk_half]
+    set_input_delay {*}$half_arrival -max 8.3 $pixel_inputs
+    set_input_delay {*}$half_arrival -min 0.0 $pixel_inputs
+    set_output_delay {*}$half_arrival -max 7.4 [get_ports pix_ready]
+    set_output_delay {*}$half_arrival -min 0.0 [get_ports pix_ready]
+
+    # Strobes on clk_core
+    set core_arrival [at_mean_arrival clk_core]
+    set_input_delay {*}$core_arrival -max 4.2 $strobe_inputs
+    set_input_delay {*}$core_arrival -min 0.0 $strobe_inputs
+
+    # Subpixel output on clk_quarter
+    set quarter_arrival [at_mean_arrival clk_quarter]
+    set_output_delay {*}$quarter_arrival -max 14.8 $subpixel_outputs
+    set_output_delay {*}$quarter_arrival -min 0.0 $subpixel_outputs
+
+    # Ring on clk_ring
+    set ring_arrival [at_mean_arrival clk_ring]
+    set_input_delay {*}$ring_arrival -max 22.5 [get_ports {ring_in[*]}]
+    set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in[*]}]
+    set_output_delay {*}$ring_arrival -max 22.5 [get_ports {ring_out[*]}]
+    set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out[*]}]
+
+    # Test ports
+    # Scan ports get 30% of the mode's clk_core period each way. In func they
+    # only matter while the flow leaves scan_en free.
+    set_input_delay {*}$core_arrival -max 2.8 $test_inputs
+    set_input_delay {*}$core_arrival -min 0.0 $test_inputs
+    set_output_delay {*}$core_arrival -max 2.8 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
+} else {
+    # Every data port on clk_core
+    # In shift every register runs on clk_core, so each data port gets 30% of
+    # the 40 ns period on the tester's clock.
+    set core_arrival [at_mean_arrival clk_core]
+    set shift_inputs [concat $pixel_inputs $strobe_inputs $test_inputs [get_ports {ring_in[*]}]]
+    set shift_outputs [concat $subpixel_outputs [get_ports {pix_ready ring_out[*] scan_out[*]}]]
+    set_input_delay {*}$core_arrival -max 12.0 $shift_inputs
+    set_input_delay {*}$core_arrival -min 0.0 $shift_inputs
+    set_output_delay {*}$core_arrival -max 12.0 $shift_outputs
+    set_output_delay {*}$core_arrival -min 0.0 $shift_outputs
+}
+
+# Asynchronous resets
+# rst_n and ring_rst_n are asserted asynchronously and released through a
+# synchronizer in each domain. We bound the assertion to one clk_core period
+# so that every domain enters reset in the same cycle, and drop the removal
+# check because the release is synchronized.
+set_input_delay -clock clk_core 0.0 $reset_inputs
+set_max_delay 9.259 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Ring to core crossing
+# Commands cross by a four-phase request and acknowledge through two-flop
+# synchronizers, and the held command, address and data are the qualified
+# data. They must settle within one clk_core period of the request, the
+# shortest time between a change and its use on the far side. Hold is not
+# meaningful on these paths.
+if {$mode eq "func"} {
+    set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+}

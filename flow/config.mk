@@ -1,0 +1,82 @@
+# ORFS design configuration of spr_slice on IHP SG13G2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = spr_slice
+export DESIGN_NICKNAME = spr_slice
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export NUM_CORES ?= 4
+
+# Sources
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))" 2>/dev/null)
+RTL_FILES ?= $(if $(DESIGN_FILES),$(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES)),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/spr_slice.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Memories and corners
+SRAM_MACROS ?= RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+
+# The memories' Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which
+# stops repair_design (RSZ-0169). The flow reads copies in build/flow/lib with
+# 0.064 pF, the end of the pin's own load tables.
+SRAM_LIB_DIR = $(WORK_HOME)/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+# The memories' fast view is characterised at -55 C, against -40 C for the cells.
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9259
+export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/remove_buffers.tcl
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.2
+export CORE_MARGIN = 10
+export MACRO_PLACE_HALO = 40 40
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# Timing-driven global placement does not run with scan flops on this kit.
+export GPL_TIMING_DRIVEN = 0
+# The tree and repair add 15 to 20% of cell area, so the target leaves that
+# room below the 65% that every region must stay under after growth.
+export PLACE_DENSITY = 0.48
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
+
+# Floorplan targets read by scripts/check_floorplan.py
+export SPR_MAX_DENSITY_AFTER_GROWTH = 0.65
+export SPR_GROWTH = 1.2
+export SPR_SCAN_CHAINS = 8
+
+# Restart a stage when its hook script changes
+# A change of these settings restarts the floorplan too. Synthesis settings
+# take effect after make clean_synth.
+SPR_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(SPR_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(SPR_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(SPR_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(SPR_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

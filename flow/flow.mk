@@ -1,0 +1,71 @@
+# Physical flow targets of spr_slice, included by the top Makefile
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spr_slice/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/spr_slice/$(FLOW_VARIANT)
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+FLOOR_CHECK := python3 $(FLOW_ROOT)/scripts/check_floorplan.py
+
+.PHONY: synth floorplan place place-report place-image flow-ci early check-floorplan check-floorplan-bad
+
+# Memory views with a usable A_DOUT max_capacitance
+FLOW_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_MEMORY_LIBS := $(foreach m,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
+    $(foreach c,slow_1p08V_125C fast_1p32V_m55C,$(FLOW_WORK)/lib/$(m)_$(c).lib))
+
+$(FLOW_WORK)/lib/%.lib: $(FLOW_KIT_LIB)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+synth: $(FLOW_MEMORY_LIBS)
+	$(ORFS) synth
+
+floorplan: $(FLOW_MEMORY_LIBS)
+	$(ORFS) floorplan
+
+place: $(FLOW_MEMORY_LIBS)
+	$(ORFS) place
+
+# CI places the design, since keep-outs and density mean little before the
+# cells are legal, and fails on any constraint, placement or supply fault.
+flow-ci: $(FLOW_MEMORY_LIBS)
+	$(ORFS) place
+	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit -threads 4 flow/scripts/check_ci.tcl 2>&1 | tee $(FLOW_LOGS)/ci_check.log
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|matched|no objects)' $(FLOW_LOGS)/ci_check.log; then \
+	    echo "flow-ci: the constraints name objects that do not exist"; exit 1; fi
+	@grep -q '^flow-ci: clean' $(FLOW_LOGS)/ci_check.log
+	$(FLOOR_CHECK) --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_MK_DIR)/config.mk
+
+check-floorplan:
+	$(FLOOR_CHECK) --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_MK_DIR)/config.mk
+
+# The bad case has the green odd-row memory facing south and must be rejected for it.
+check-floorplan-bad:
+	@if $(FLOOR_CHECK) --def $(FLOW_ROOT)/tests/cases/floorplan/bad_orientation.def \
+	    --config $(FLOW_MK_DIR)/config.mk > $(FLOW_WORK)/check_floorplan_bad.txt; then \
+	    cat $(FLOW_WORK)/check_floorplan_bad.txt; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	@grep '^FAIL orientation south' $(FLOW_WORK)/check_floorplan_bad.txt
+	@echo "check-floorplan-bad: rejected as expected"
+
+EARLY_TOML := $(if $(wildcard $(FLOW_ROOT)/signoff/spr_slice.toml),signoff/spr_slice.toml,build/flow/early.toml)
+
+early:
+	cd $(FLOW_ROOT) && signoff run $(EARLY_TOML) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+place-report:
+	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit -threads 4 flow/scripts/report_place.tcl \
+	    2>&1 | tee $(FLOW_WORK)/place_report_$(FLOW_VARIANT).txt
+
+# Picture of the placed design
+FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+    RM_IHPSG13_1P_1024x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
+
+place-image:
+	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def" > $(FLOW_WORK)/write_def.tcl
+	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_def.tcl > /dev/null
+	klayout -zz -r $(FLOW_MK_DIR)/scripts/save_image.py -rd def=$(FLOW_RESULTS)/3_place.def \
+	    -rd out=$(FLOW_WORK)/spr_slice_$(FLOW_VARIANT)_placed.png -rd lefs="$(FLOW_LEFS)"

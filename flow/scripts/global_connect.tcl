@@ -1,0 +1,2 @@
+# Supply pins of cells added by port buffering and repair
+global_connect
