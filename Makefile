@@ -18,9 +18,9 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out build/cases
 	for run in $$(ls build/cases); do diff -r -q tests/cases/$$run build/cases/$$run || exit 1; done
 
-# Testbench under sign-off
+# Testbench and mutants under sign-off
 bench:
-	signoff run signoff/spr_slice.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/spr_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/bench
 
 mutants:
 	signoff run signoff/spr_slice.toml --only mutants --out build/signoff/mutants
@@ -37,4 +37,4 @@ lint:
 check: cases-check bench flow-ci early-ci check-floorplan-bad
 
 early-ci:
-	signoff run signoff/spr_slice.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run signoff/spr_slice.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
