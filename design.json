@@ -50,7 +50,8 @@
       "+test=reset_both",
       "+test=errors",
       "+test=phases",
-      "+test=ring"
+      "+test=ring",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -91,6 +91,7 @@ RUNS = {
                "lines": [(0, v) for v in range(4)] + [(1, 1)]},
     "phases": {"slice": 1, "mesh": "random", "lines": [(0, v) for v in range(8)]},
     "ring": {"slice": 0, "mesh": "random", "lines": []},
+    "scan": {"slice": 1, "mesh": "random", "lines": []},
 }
 
 

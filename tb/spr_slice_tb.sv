@@ -9,6 +9,7 @@ module spr_slice_tb;
   localparam int FIRST_BEAT_DELAY = 18;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 4;
+  localparam real SHIFT_PERIOD_NS = 40.0;
 
   localparam logic [2:0] OP_WRITE = 3'd1;
   localparam logic [2:0] OP_READ = 3'd2;
@@ -176,6 +177,30 @@ module spr_slice_tb;
 
   always @(negedge rst_n) core_reset_seen = 1'b1;
 
+  // Shift-mode edges of out_*
+  // With scan_mode = 1 the output registers clock on clk_core, so out_* may
+  // change on any rising clk_core edge but never around a falling one.
+  bit shift_checks = 1'b0;
+  int shift_beats = 0;
+  int off_quarter_changes = 0;
+  logic [41:0] shift_late = '0;
+
+  always @(posedge clk_core) begin
+    logic [41:0] early;
+    if (shift_checks) begin
+      #(period_ns / 4.0);
+      early = {out_data, out_valid, out_line};
+      if (early !== shift_late && !quarter_edge_now)
+        off_quarter_changes++;
+      if (out_valid === 1'b1)
+        shift_beats++;
+      #(period_ns / 2.0);
+      shift_late = {out_data, out_valid, out_line};
+      if (shift_checks && shift_late !== early)
+        fail($sformatf("out_* changed after the rising edge of cycle %0d in shift mode", cycle));
+    end
+  end
+
   // Synthetic frame, the same hash as the reference model
   function automatic logic [7:0] pixel(int frame, int row, int column, int color);
     int unsigned h;
@@ -265,7 +290,7 @@ module spr_slice_tb;
       offer = 1'b1;
     else if (offer && rx_gap_percent > 0 && $urandom_range(99) < rx_gap_percent)
       offer = 1'b0;
-    if (rx_abort)
+    if (rx_abort || scan_mode)
       offer = 1'b0;
     #1;
     if (rx_row == FRAME_ROWS && rx_enable) begin
@@ -483,7 +508,15 @@ module spr_slice_tb;
     wait_line_done();
   endtask
 
-  // Ring host
+  // Ring host. In shift mode the ring node runs on clk_core, so the host
+  // follows clk_core while clk_ring keeps its own period.
+  logic ring_host_clock;
+  assign ring_host_clock = scan_mode ? clk_core : clk_ring;
+
+  function automatic real ring_host_period();
+    return scan_mode ? period_ns : ring_period_ns;
+  endfunction
+
   byte unsigned ring_queue [$];
   int ring_cycle = 0;
   int ring_sent_cycle [$];
@@ -499,7 +532,7 @@ module spr_slice_tb;
   int ring_partial_count = 0;
   bit ring_checks = 1'b0;
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_host_clock) begin
     ring_cycle = ring_cycle + 1;
     -> ring_tick;
   end
@@ -515,7 +548,7 @@ module spr_slice_tb;
     ring_in = value;
   end
 
-  always @(negedge clk_ring) begin
+  always @(negedge ring_host_clock) begin
     if (!ring_rst_n) begin
       ring_partial_count = 0;
       if (ring_checks && ring_out[7] !== 1'b0)
@@ -1168,6 +1201,120 @@ module spr_slice_tb;
       fail("READ behind a WRITE did not return the written word");
   endtask
 
+  // Shift mode with scan_en = 0, in which every domain runs on clk_core and
+  // every reset follows its pin
+  task automatic run_scan();
+    logic [63:0] value;
+    ring_packet_t packet;
+    byte unsigned idle_bytes [4] = '{8'h35, 8'h7F, 8'h01, 8'h6C};
+    int limit;
+
+    // The divided-edge checks of functional mode do not apply here
+    phase_checks = 1'b0;
+
+    // Idle bytes and a packet, each forwarded two clk_core edges after arrival
+    ring_sent_cycle.delete();
+    foreach (idle_bytes[n])
+      ring_queue.push_back(idle_bytes[n]);
+    for (int n = 0; n < 4; n++) begin
+      while (ring_sent_cycle.size() <= n || ring_cycle < ring_sent_cycle[n] + 2)
+        @(ring_tick);
+      @(negedge ring_host_clock);
+      if (ring_out !== idle_bytes[n])
+        fail($sformatf("idle byte %02h forwarded as %02h in shift mode", idle_bytes[n], ring_out));
+    end
+    ring_received.delete();
+    ring_sent_cycle.delete();
+    ring_send(OP_WRITE, 4'd3, 16'h1234, 64'h0102_0304_0506_0708);
+    ring_wait_packet(packet);
+    if (packet.first_cycle != ring_sent_cycle[0] + 2)
+      fail($sformatf("packet forwarded after %0d clk_core edges in shift mode",
+                     packet.first_cycle - ring_sent_cycle[0]));
+    if (packet.bytes[0] != {1'b1, OP_WRITE, 4'd2} || packet.bytes[2] != 8'h34
+        || packet.bytes[10] != 8'h08)
+      fail("packet forwarded with changed bytes in shift mode");
+
+    // Commands through the handshake, then a frame without rows
+    set_control(1'b1, 1'(slice_index));
+    expect_register(ADDRESS_CONTROL, 64'(2 * slice_index + 1), "CONTROL in shift mode");
+    @(core_tick);
+    #1 frame_start = 1'b1;
+    @(core_tick);
+    #1 frame_start = 1'b0;
+    wait_cycles(50);
+    if (pix_ready !== 1'b1)
+      fail("pix_ready low after frame_start in shift mode");
+
+    // A line on underrun, whose beats must reach out_* on clk_core edges
+    shift_checks = 1'b1;
+    @(core_tick);
+    #1 line_start = 1'b1;
+    @(core_tick);
+    #1 line_start = 1'b0;
+    wait_cycles(1200);
+    shift_checks = 1'b0;
+    if (shift_beats == 0)
+      fail("no beat on out_* in shift mode");
+    if (off_quarter_changes == 0)
+      fail("out_* changed only on clk_quarter edges in shift mode");
+    ring_read(ADDRESS_STATUS, value);
+    if (!value[0])
+      fail($sformatf("STATUS %016h: underrun not set by a line without rows", value));
+
+    // rst_n during a beat clears pix_ready and out_* before the next edge
+    @(core_tick);
+    #1 line_start = 1'b1;
+    @(core_tick);
+    #1 line_start = 1'b0;
+    limit = cycle + 400;
+    do begin
+      @(core_tick);
+      #(period_ns / 4.0);
+    end while (!(out_valid === 1'b1 && pix_ready === 1'b1) && cycle < limit);
+    if (out_valid !== 1'b1 || pix_ready !== 1'b1)
+      fail("no beat with pix_ready high to cut with rst_n in shift mode");
+    rst_n = 1'b0;
+    quiet_expected = 1'b1;
+    ready_low_expected = 1'b1;
+    run_expected = 1'b0;
+    #(period_ns / 8.0);
+    if ({pix_ready, out_valid, out_line, out_data} !== '0)
+      fail($sformatf("pix_ready %b, out_valid %b, out_data %010h right after rst_n fell in shift mode",
+                     pix_ready, out_valid, out_data));
+    wait_cycles(CORE_RESET_CYCLES);
+    #1 rst_n = 1'b1;
+    @(negedge clk_core);
+    quiet_expected = 1'b0;
+    expect_register(ADDRESS_CONTROL, 64'h0, "CONTROL after rst_n in shift mode");
+    expect_clean_status("STATUS after rst_n in shift mode");
+
+    // ring_rst_n in the middle of a forwarded packet. The next header is on
+    // ring_in for the first edge after the release, which must already take it.
+    ring_received.delete();
+    ring_sent_cycle.delete();
+    ring_send(OP_WRITE, 4'd1, 16'h0F0F, 64'hFFFF_FFFF_FFFF_FFFF, 0);
+    while (ring_sent_cycle.size() < 6)
+      @(ring_tick);
+    #(ring_host_period() / 4.0);
+    if (ring_out === 8'h00)
+      fail("no packet byte on ring_out to cut with ring_rst_n in shift mode");
+    ring_rst_n = 1'b0;
+    ring_queue.delete();
+    #(ring_host_period() / 8.0);
+    if (ring_out !== 8'h00)
+      fail($sformatf("ring_out %02h right after ring_rst_n fell in shift mode", ring_out));
+    repeat (RING_RESET_CYCLES) @(ring_tick);
+    ring_received.delete();
+    ring_sent_cycle.delete();
+    ring_send(OP_READ, 4'd2, 16'h2345, 64'h1122_3344_5566_7700);
+    #(ring_host_period() / 4.0) ring_rst_n = 1'b1;
+    ring_wait_packet(packet);
+    if (packet.first_cycle != ring_sent_cycle[0] + 2 || packet.bytes[0] != {1'b1, OP_READ, 4'd1})
+      fail($sformatf("first packet after ring_rst_n in shift mode: header %02h after %0d edges",
+                     packet.bytes[0], packet.first_cycle - ring_sent_cycle[0]));
+    expect_register(ADDRESS_CONTROL, 64'h0, "CONTROL after ring_rst_n in shift mode");
+  endtask
+
   // Top-level sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1176,6 +1323,10 @@ module spr_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
     ring_period_ns = test_name == "workload" ? 50.0 : 20.0;
+    if (test_name == "scan") begin
+      scan_mode = 1'b1;
+      period_ns = SHIFT_PERIOD_NS;
+    end
     void'($urandom(seed));
     case_folder = {"tests/cases/", test_name, "/"};
     $readmemh({case_folder, "params.hex"}, params);
@@ -1216,6 +1367,7 @@ module spr_slice_tb;
       "errors": run_errors();
       "phases": run_phases();
       "ring": run_ring();
+      "scan": run_scan();
       default: fail({"unknown run ", test_name});
     endcase
     wait_cycles(20);
