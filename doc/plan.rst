@@ -307,7 +307,7 @@ the next ``frame_start``.
 
 The line's 256 beats are sent in order, one on each clk_quarter rising edge.
 The first leaves on the first clk_quarter rising edge at or after
-``e0 + D`` with ``D = 18`` clk_core cycles, which is 18 to 21 cycles when the
+``e0 + D`` with ``D = 20`` clk_core cycles, which is 20 to 23 cycles when the
 dividers are not being realigned. It carries ``out_line = 1``. When a subpixel
 is not ready in time, the filter is held for a cycle, and a later clk_quarter
 edge sends a beat with ``out_valid = 0``. While ``out_valid`` is 0, ``out_data``
@@ -317,8 +317,8 @@ Beat ``b`` holds subpixels ``4b`` to ``4b+3`` in ``out_data[9:0]`` up to
 ``out_data[39:30]``. The last beat of the line leaves at ``e0 + L + 1020 + G``,
 where ``L`` is the first-beat latency and ``G`` the cycles lost to gaps and to
 divider stretches. It must leave no later than ``e0 + 1100``, where the next
-``line_start`` can be sampled. With ``L = 21`` and one three-cycle stretch,
-gaps may take at most 56 cycles, which is 14 beats.
+``line_start`` can be sampled. With ``L = 23`` and one three-cycle stretch,
+gaps may take at most 54 cycles, which is 13 beats.
 
 The fetch lanes are sized so that a supported mesh gives no gap. A mesh is
 supported when, for every color and every pair of neighbouring nodes, the
@@ -599,8 +599,8 @@ Datapath to packer
      - meaning
    * - ``subpixel_valid``, ``subpixel_value[9:0]``
      - the next subpixel of the running line, in order. Subpixel 0 comes
-       between the tenth and the twelfth cycle after ``line_go``, and at most
-       one subpixel is given a cycle.
+       between the twelfth and the fourteenth cycle after ``line_go``, and at
+       most one subpixel is given a cycle.
 
 The packer has room for every subpixel, so there is no backpressure.
 

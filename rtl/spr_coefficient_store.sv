@@ -35,8 +35,9 @@ module spr_coefficient_store #(
     logic [7:0]                vertical_address_q;
     logic [VERTICAL_WIDTH-1:0] vertical_write_data_q;
     logic [VERTICAL_WIDTH-1:0] vertical_ram_data;
-    logic [VERTICAL_WIDTH-1:0] vertical_near;
+    logic [VERTICAL_WIDTH-1:0] vertical_source;
     logic [VERTICAL_WIDTH-1:0] vertical_far;
+    logic [VERTICAL_BITS-1:0]  vertical_near;
 
     always_ff @(posedge clk) begin
         if (!memory_rst_n) begin
@@ -74,12 +75,14 @@ module spr_coefficient_store #(
         );
     end
 
+    // Three transport stages, the last one beside the filter's multipliers
     always_ff @(posedge clk) begin
-        vertical_near <= vertical_ram_data;
-        vertical_far <= vertical_near;
+        vertical_source <= vertical_ram_data;
+        vertical_far <= vertical_source;
+        vertical_near <= vertical_far[VERTICAL_BITS-1:0];
     end
 
-    assign vertical = vertical_far[VERTICAL_BITS-1:0];
+    assign vertical = vertical_near;
 
     // The horizontal memory is read two cycles after the vertical one,
     // because the filter needs it two stages later.
@@ -90,8 +93,9 @@ module spr_coefficient_store #(
     logic [7:0]  horizontal_address_q;
     logic [47:0] horizontal_write_data_q;
     logic [47:0] horizontal_ram_data;
-    logic [47:0] horizontal_near;
+    logic [47:0] horizontal_source;
     logic [47:0] horizontal_far;
+    logic [47:0] horizontal_near;
 
     always_ff @(posedge clk) begin
         if (!memory_rst_n) begin
@@ -124,13 +128,14 @@ module spr_coefficient_store #(
     );
 
     always_ff @(posedge clk) begin
-        horizontal_near <= horizontal_ram_data;
-        horizontal_far <= horizontal_near;
+        horizontal_source <= horizontal_ram_data;
+        horizontal_far <= horizontal_source;
+        horizontal_near <= horizontal_far;
     end
 
-    assign horizontal = horizontal_far;
+    assign horizontal = horizontal_near;
 
-    // Ring completion after both transport stages
+    // Ring completion after the first two transport stages
     logic [4:0] ring_pending;
     logic [4:0] ring_pending_vertical;
 

@@ -1,9 +1,9 @@
 // Fetch unit: one lane per color, each with its own two window memories, and
 // a tap queue per lane. The merge takes one subpixel a cycle in output order
-// from line_go, starts its coefficient reads and hands its taps to the filter
-// four cycles later, when the coefficients arrive. It also decides whether a
-// line start can use what the lanes have already fetched or must restart the
-// position generator at the new line.
+// from the cycle after line_go, starts its coefficient reads and hands its taps
+// to the filter six cycles later, when the coefficients arrive. It also decides
+// whether a line start can use what the lanes have already fetched or must
+// restart the position generator at the new line.
 module spr_fetch #(
     parameter int V_TAPS = 4,
     parameter int QUEUE_DEPTH = 2,
@@ -140,31 +140,48 @@ module spr_fetch #(
         );
     end
 
-    // Line start decision
+    // Line start decision. It is taken on the strobes as they arrive and
+    // registered, so the lanes, the queues and the position generator act one
+    // cycle after line_go and run has no path into their logic.
     logic        active;
     logic [9:0]  count;
     logic [9:0]  line;
     logic [10:0] next_line;
     logic        keep;
     logic        start;
+    logic        flush_next;
 
     assign keep = !active && next_line == {1'b0, line_number};
     assign start = run && line_go && !frame_go;
-    assign restart = run && (frame_go || (line_go && !keep));
-    assign restart_line = frame_go ? 10'd0 : line_number;
-    assign flush = !run || frame_go || (line_abort && !(line_go && keep)) || (line_go && !keep);
-    assign cancel = flush || line_abort;
+    assign flush_next = !run || frame_go || (line_abort && !(line_go && keep)) || (line_go && !keep);
 
-    // Merge in output order
-    logic [1:0] pop_position;
-    logic       pop_line_odd;
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n) begin
+            flush <= 1'b1;
+            cancel <= 1'b1;
+            restart <= 1'b0;
+            line_open <= 1'b0;
+            restart_open <= 1'b0;
+        end else begin
+            flush <= flush_next;
+            cancel <= flush_next || line_abort;
+            restart <= run && (frame_go || (line_go && !keep));
+            line_open <= start && keep;
+            restart_open <= start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        restart_line <= frame_go ? 10'd0 : line_number;
+    end
+
+    // Merge in output order. A pop in the cycle of a line start belongs to the
+    // old line and is dropped by the registered flush that follows it.
     logic [1:0] pop_color;
     logic       pop;
 
-    assign pop_position = start ? 2'd0 : count[1:0];
-    assign pop_line_odd = start ? line_number[0] : line[0];
-    assign pop_color = pop_position[0] ? 2'd1 : ((pop_position[1] ^ pop_line_odd) ? 2'd2 : 2'd0);
-    assign pop = (active || (start && keep)) && queue_available[pop_color] && !flush;
+    assign pop_color = count[0] ? 2'd1 : ((count[1] ^ line[0]) ? 2'd2 : 2'd0);
+    assign pop = active && queue_available[pop_color] && !flush;
 
     always_comb begin
         for (int color = 0; color < 3; color++) begin
@@ -182,7 +199,7 @@ module spr_fetch #(
         end else if (start) begin
             active <= 1'b1;
             line <= line_number;
-            count <= pop ? 10'd1 : 10'd0;
+            count <= 10'd0;
             next_line <= {1'b0, line_number};
         end else if (line_abort) begin
             active <= 1'b0;
@@ -195,10 +212,6 @@ module spr_fetch #(
             end
         end
     end
-
-    // Line starts seen by the lanes
-    assign line_open = start && keep && !flush;
-    assign restart_open = run && line_go && !frame_go;
 
     // Coefficient read at commit
     logic [ENTRY_WIDTH-1:0] pop_entry;
@@ -242,32 +255,47 @@ module spr_fetch #(
         end
     end
 
+    // Two tap stages, to meet the coefficients at the filter
+    logic                retire_tap_valid;
+    logic [TAP_BITS-1:0] retire_taps;
+
     always_ff @(posedge clk) begin
         if (!memory_rst_n) begin
+            retire_tap_valid <= 1'b0;
             tap_valid <= 1'b0;
         end else begin
-            tap_valid <= retire_live[3] && !cancel;
+            retire_tap_valid <= retire_live[3] && !cancel;
+            tap_valid <= retire_tap_valid && !cancel;
         end
     end
 
     always_ff @(posedge clk) begin
-        taps <= retire_entry[retire_color[3]][TAP_BITS-1:0];
+        retire_taps <= retire_entry[retire_color[3]][TAP_BITS-1:0];
+        taps <= retire_taps;
     end
 
     // Status events. The clamp events are counted at commit, once for each
     // subpixel that the filter takes, so a line fetched ahead and then
-    // restarted is not counted twice.
+    // restarted is not counted twice. They wait a cycle for the flush that
+    // drops a pop made in the cycle of a line start.
+    logic pending_row_clamp;
+    logic pending_col_clamp;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pending_row_clamp <= 1'b0;
+            pending_col_clamp <= 1'b0;
             event_underrun <= 1'b0;
             event_row_clamp <= 1'b0;
             event_col_clamp <= 1'b0;
             event_clamp_count <= 1'b0;
         end else begin
+            pending_row_clamp <= pop && pop_entry[TAP_BITS + 17];
+            pending_col_clamp <= pop && pop_entry[TAP_BITS + 16];
             event_underrun <= lane_underrun[0] || lane_underrun[1] || lane_underrun[2];
-            event_row_clamp <= pop && pop_entry[TAP_BITS + 17];
-            event_col_clamp <= pop && pop_entry[TAP_BITS + 16];
-            event_clamp_count <= pop && pop_entry[TAP_BITS + 17];
+            event_row_clamp <= pending_row_clamp && !flush;
+            event_col_clamp <= pending_col_clamp && !flush;
+            event_clamp_count <= pending_row_clamp && !flush;
         end
     end
 

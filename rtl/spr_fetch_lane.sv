@@ -62,13 +62,14 @@ module spr_fetch_lane #(
     } position_t;
 
     typedef struct packed {
-        logic                 row_clamp;
-        logic                 col_clamp;
-        logic [7:0]           phase_y;
-        logic [7:0]           phase_x;
-        logic [39:0]          columns;
-        logic [4*V_TAPS-1:0]  slots;
-        logic [11*V_TAPS-1:0] rows;
+        logic                  row_clamp;
+        logic                  col_clamp;
+        logic [7:0]            phase_y;
+        logic [7:0]            phase_x;
+        logic [39:0]           columns;
+        logic [10*V_TAPS-1:0]  bases;
+        logic [V_TAPS-1:0]     duplicates;
+        logic [11*V_TAPS-1:0]  rows;
     } request_t;
 
     typedef struct packed {
@@ -82,72 +83,83 @@ module spr_fetch_lane #(
 
     // Two-entry input buffer and request register. The buffer lets the
     // position generator go on while the lane is busy with a word change.
+    // Its entries stay in place and a read pointer moves, so the advance
+    // decision only drives a few flops here.
     position_t position_request;
     position_t waiting [2];
+    position_t head;
     request_t  decoded;
     request_t  current;
-    logic     waiting_valid [2];
-    logic     current_valid;
-    logic     current_load;
-    logic     take;
-    logic     advance;
-    logic     push;
+    logic      write_index;
+    logic      read_index;
+    logic [1:0] waiting_count;
+    logic      current_valid;
+    logic      current_load;
+    logic      take;
+    logic      advance;
+    logic      push;
 
     assign position_request = {position_row_clamp, position_col_clamp, position_phase_y, position_phase_x,
                                position_column_steps, position_column, position_slot, position_row_steps,
                                position_row};
-    assign position_ready = !waiting_valid[1];
+    assign position_ready = waiting_count != 2'd2;
     assign push = position_valid && position_ready;
     assign current_load = !current_valid || advance;
-    assign take = current_load && waiting_valid[0];
+    assign take = current_load && waiting_count != 2'd0;
+    assign head = waiting[read_index];
 
     always_ff @(posedge clk) begin
         if (!memory_rst_n || flush) begin
-            waiting_valid[0] <= 1'b0;
-            waiting_valid[1] <= 1'b0;
+            write_index <= 1'b0;
+            read_index <= 1'b0;
+            waiting_count <= 2'd0;
             current_valid <= 1'b0;
         end else begin
             if (current_load) begin
-                current_valid <= waiting_valid[0];
+                current_valid <= waiting_count != 2'd0;
+            end
+            if (push) begin
+                write_index <= !write_index;
             end
             if (take) begin
-                waiting_valid[0] <= waiting_valid[1] || push;
-                waiting_valid[1] <= waiting_valid[1] && push;
-            end else if (push) begin
-                waiting_valid[0] <= 1'b1;
-                waiting_valid[1] <= waiting_valid[0];
+                read_index <= !read_index;
             end
+            waiting_count <= waiting_count + 2'(push) - 2'(take);
         end
     end
 
-    // Position record decode
+    // Position record decode. The slot base address of every tap row is
+    // formed here, one stage ahead of the request loop.
     logic [V_TAPS-1:0] row_steps;
     logic [3:0]        column_steps;
     logic [2:0]        row_count;
     logic [1:0]        slot_step;
     logic [4:0]        slot_sum;
+    logic [3:0]        slot;
     logic [1:0]        column_count;
 
-    assign row_steps = {waiting[0].row_steps, 1'b0};
-    assign column_steps = {waiting[0].column_steps, 1'b0};
+    assign row_steps = {head.row_steps, 1'b0};
+    assign column_steps = {head.column_steps, 1'b0};
 
     always_comb begin
-        decoded.row_clamp = waiting[0].row_clamp;
-        decoded.col_clamp = waiting[0].col_clamp;
-        decoded.phase_y = waiting[0].phase_y;
-        decoded.phase_x = waiting[0].phase_x;
-        row_count = 3'd0;
-        for (int t = 0; t < V_TAPS; t++) begin
-            row_count = row_count + 3'(row_steps[t]);
-            slot_step = 2'(({2'b0, waiting[0].row[0]} + row_count) >> 1);
-            slot_sum = {1'b0, waiting[0].slot} + {3'b0, slot_step};
-            decoded.rows[11*t +: 11] = waiting[0].row + 11'(row_count);
-            decoded.slots[4*t +: 4] = (slot_sum >= 5'd10) ? 4'(slot_sum - 5'd10) : slot_sum[3:0];
-        end
+        decoded.row_clamp = head.row_clamp;
+        decoded.col_clamp = head.col_clamp;
+        decoded.phase_y = head.phase_y;
+        decoded.phase_x = head.phase_x;
         column_count = 2'd0;
         for (int c = 0; c < 4; c++) begin
             column_count = column_count + 2'(column_steps[c]);
-            decoded.columns[10*c +: 10] = waiting[0].column + 10'(column_count);
+            decoded.columns[10*c +: 10] = head.column + 10'(column_count);
+        end
+        row_count = 3'd0;
+        for (int t = 0; t < V_TAPS; t++) begin
+            row_count = row_count + 3'(row_steps[t]);
+            slot_step = 2'(({2'b0, head.row[0]} + row_count) >> 1);
+            slot_sum = {1'b0, head.slot} + {3'b0, slot_step};
+            slot = (slot_sum >= 5'd10) ? 4'(slot_sum - 5'd10) : slot_sum[3:0];
+            decoded.rows[11*t +: 11] = head.row + 11'(row_count);
+            decoded.duplicates[t] = (t != 0) && !row_steps[t];
+            decoded.bases[10*t +: 10] = 10'(slot) * 10'd88;
         end
     end
 
@@ -155,15 +167,8 @@ module spr_fetch_lane #(
         if (current_load) begin
             current <= decoded;
         end
-        if (take) begin
-            waiting[0] <= waiting_valid[1] ? waiting[1] : position_request;
-            waiting[1] <= position_request;
-        end else if (push) begin
-            if (waiting_valid[0]) begin
-                waiting[1] <= position_request;
-            end else begin
-                waiting[0] <= position_request;
-            end
+        if (push) begin
+            waiting[write_index] <= position_request;
         end
     end
 
@@ -175,16 +180,28 @@ module spr_fetch_lane #(
     logic [6:0]            tag_word [ENTRIES][2];
     logic                  tag_early [ENTRIES][2];
 
+    // Written flags of the current rows, one cycle behind rows_written. A
+    // late flag only holds a waiting subpixel a cycle longer or marks a word
+    // early, which costs a repeated read at most.
+    logic [V_TAPS-1:0] written;
+
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < V_TAPS; t++) begin
+            if (current_load) begin
+                written[t] <= decoded.rows[11*t +: 11] < rows_written;
+            end else begin
+                written[t] <= current.rows[11*t +: 11] < rows_written;
+            end
+        end
+    end
+
     // Needed words and misses
     logic [10:0]           rows [V_TAPS];
-    logic [3:0]            slots [V_TAPS];
     logic [ENTRY_BITS-1:0] entries [V_TAPS];
     logic [6:0]            word_low;
     logic [6:0]            word_high;
     logic [6:0]            words [2];
     logic                  word_needed [2];
-    logic                  duplicate [V_TAPS];
-    logic                  written [V_TAPS];
     logic                  miss [V_TAPS][2];
 
     assign word_low = current.columns[9:3];
@@ -197,19 +214,11 @@ module spr_fetch_lane #(
         end
         for (int t = 0; t < V_TAPS; t++) begin
             rows[t] = current.rows[11*t +: 11];
-            slots[t] = current.slots[4*t +: 4];
             entries[t] = rows[t][ENTRY_BITS-1:0];
         end
         for (int t = 0; t < V_TAPS; t++) begin
-            written[t] = rows[t] < rows_written;
-        end
-        duplicate[0] = 1'b0;
-        for (int t = 1; t < V_TAPS; t++) begin
-            duplicate[t] = rows[t] == rows[t-1];
-        end
-        for (int t = 0; t < V_TAPS; t++) begin
             for (int p = 0; p < 2; p++) begin
-                miss[t][p] = current_valid && word_needed[p] && !duplicate[t]
+                miss[t][p] = current_valid && word_needed[p] && !current.duplicates[t]
                           && !(tag_valid[entries[t]][p]
                                && !(tag_early[entries[t]][p] && written[t])
                                && tag_row[entries[t]][p] == rows[t]
@@ -218,50 +227,48 @@ module spr_fetch_lane #(
         end
     end
 
-    // One read a memory a cycle, lowest tap first
+    // One read a memory a cycle, lowest tap first. The subpixel is covered
+    // when each memory has at most one miss and can take its read, which
+    // keeps the pick itself off the advance path.
+    logic                  pick [2][V_TAPS][2];
     logic                  pick_found [2];
-    logic [2:0]            pick_tap [2];
     logic                  pick_parity [2];
     logic                  issue [2];
+    logic                  several [2];
     logic                  covered;
     logic [10:0]           issue_row [2];
-    logic [3:0]            issue_slot [2];
+    logic                  issue_written [2];
     logic [9:0]            issue_address [2];
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             pick_found[b] = 1'b0;
-            pick_tap[b] = 3'd0;
+            several[b] = 1'b0;
+            for (int t = 0; t < V_TAPS; t++) begin
+                for (int p = 0; p < 2; p++) begin
+                    pick[b][t][p] = miss[t][p] && rows[t][0] == 1'(b) && !pick_found[b];
+                    several[b] = several[b] || (miss[t][p] && rows[t][0] == 1'(b) && pick_found[b]);
+                    pick_found[b] = pick_found[b] || (miss[t][p] && rows[t][0] == 1'(b));
+                end
+            end
+            issue[b] = pick_found[b] && !write_waiting[b];
             pick_parity[b] = 1'b0;
-            for (int t = V_TAPS - 1; t >= 0; t--) begin
-                for (int p = 1; p >= 0; p--) begin
-                    if (miss[t][p] && rows[t][0] == 1'(b)) begin
-                        pick_found[b] = 1'b1;
-                        pick_tap[b] = 3'(t);
+            issue_row[b] = 11'd0;
+            issue_written[b] = 1'b0;
+            issue_address[b] = 10'd0;
+            for (int t = 0; t < V_TAPS; t++) begin
+                for (int p = 0; p < 2; p++) begin
+                    if (pick[b][t][p]) begin
                         pick_parity[b] = 1'(p);
+                        issue_row[b] = rows[t];
+                        issue_written[b] = written[t];
+                        issue_address[b] = current.bases[10*t +: 10] + 10'(words[p]);
                     end
                 end
             end
-            issue[b] = pick_found[b] && !write_waiting[b] && !flush;
-            issue_row[b] = rows[0];
-            issue_slot[b] = slots[0];
-            for (int t = 1; t < V_TAPS; t++) begin
-                if (pick_tap[b] == 3'(t)) begin
-                    issue_row[b] = rows[t];
-                    issue_slot[b] = slots[t];
-                end
-            end
-            issue_address[b] = 10'(issue_slot[b]) * 10'd88 + 10'(words[pick_parity[b]]);
         end
-        covered = 1'b1;
-        for (int t = 0; t < V_TAPS; t++) begin
-            for (int p = 0; p < 2; p++) begin
-                if (miss[t][p]
-                    && !(issue[rows[t][0]] && pick_tap[rows[t][0]] == 3'(t) && pick_parity[rows[t][0]] == 1'(p))) begin
-                    covered = 1'b0;
-                end
-            end
-        end
+        covered = !several[0] && !several[1] && !(pick_found[0] && write_waiting[0])
+               && !(pick_found[1] && write_waiting[1]);
     end
 
     // Credits for the tap queue. A credit comes back at commit, before the
@@ -300,7 +307,7 @@ module spr_fetch_lane #(
     // started, because the lanes run ahead into rows that the writer has
     // still to deliver. Once the line runs it goes on unwritten, as an
     // underrun, so that the output keeps its timing.
-    assign advance = current_valid && covered && (outstanding < CREDIT_BITS'(QUEUE_DEPTH)) && !flush
+    assign advance = current_valid && covered && (outstanding < CREDIT_BITS'(QUEUE_DEPTH))
                   && (written[V_TAPS-1] || line_started);
 
     always_ff @(posedge clk) begin
@@ -333,7 +340,7 @@ module spr_fetch_lane #(
         for (int b = 0; b < 2; b++) begin
             if (issue[b]) begin
                 tag_row[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= issue_row[b];
-                tag_early[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= issue_row[b] >= rows_written;
+                tag_early[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= !issue_written[b];
                 tag_word[issue_row[b][ENTRY_BITS-1:0]][pick_parity[b]] <= words[pick_parity[b]];
             end
         end

@@ -1,4 +1,8 @@
-// Separable polyphase filter with rounding and clamp
+// Separable polyphase filter with rounding and clamp. Every multiply is split
+// into 4-bit slices of its pixel or column operand, and the slice products are
+// registered before they are summed, because a whole 8 x 12 or 16 x 12 product
+// and its sum do not fit in one cycle. The four stages are vertical slices,
+// column values E, horizontal slices and the rounded result.
 module spr_filter #(
     parameter int V_TAPS = 4
 ) (
@@ -17,55 +21,45 @@ module spr_filter #(
 
     // With five taps the column sums reach 2^22 and E reaches 2^15, so both
     // get one bit more than four taps need.
-    localparam int GROUPS = (V_TAPS + 1) / 2;
     localparam int SUM_BITS = (V_TAPS <= 4) ? 22 : 23;
     localparam int E_BITS = SUM_BITS - 6;
-    localparam int PAIR_BITS = E_BITS + 13;
-    localparam int TOTAL_BITS = PAIR_BITS + 1;
+    localparam int TOTAL_BITS = 33;
     localparam int ROUNDED_BITS = TOTAL_BITS - 12;
 
     logic vertical_valid;
     logic column_valid;
-    logic product_valid;
+    logic slice_valid;
+    logic result_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vertical_valid <= 1'b0;
             column_valid <= 1'b0;
-            product_valid <= 1'b0;
-            subpixel_valid <= 1'b0;
+            slice_valid <= 1'b0;
+            result_valid <= 1'b0;
         end else begin
             vertical_valid <= tap_valid && !cancel;
             column_valid <= vertical_valid && !cancel;
-            product_valid <= column_valid && !cancel;
-            subpixel_valid <= product_valid && !cancel;
+            slice_valid <= column_valid && !cancel;
+            result_valid <= slice_valid && !cancel;
         end
     end
 
-    // Vertical products in row pairs
-    logic signed [19:0] vertical_products [V_TAPS][4];
-    logic signed [20:0] group_sums [GROUPS][4];
-    logic signed [20:0] group_sums_q [GROUPS][4];
+    // The fetch registers cancel one cycle after the packer has started the
+    // new line, so the result of the old line that is leaving is held back here.
+    assign subpixel_valid = result_valid && !cancel;
 
-    always_comb begin
-        for (int t = 0; t < V_TAPS; t++) begin
-            for (int c = 0; c < 4; c++) begin
-                vertical_products[t][c] = $signed({1'b0, taps[8*(4*t + c) +: 8]}) * $signed(vertical[12*t +: 12]);
-            end
-        end
-        for (int g = 0; g < GROUPS; g++) begin
-            for (int c = 0; c < 4; c++) begin
-                if (2*g + 1 < V_TAPS) begin
-                    group_sums[g][c] = 21'(vertical_products[2*g][c]) + 21'(vertical_products[2*g + 1][c]);
-                end else begin
-                    group_sums[g][c] = 21'(vertical_products[2*g][c]);
-                end
-            end
-        end
-    end
+    // Vertical slice products
+    logic signed [15:0] vertical_low [V_TAPS][4];
+    logic signed [15:0] vertical_high [V_TAPS][4];
 
     always_ff @(posedge clk) begin
-        group_sums_q <= group_sums;
+        for (int t = 0; t < V_TAPS; t++) begin
+            for (int c = 0; c < 4; c++) begin
+                vertical_low[t][c] <= $signed({1'b0, taps[8*(4*t + c) +: 4]}) * $signed(vertical[12*t +: 12]);
+                vertical_high[t][c] <= $signed({1'b0, taps[8*(4*t + c) + 4 +: 4]}) * $signed(vertical[12*t +: 12]);
+            end
+        end
     end
 
     // Column values E
@@ -76,8 +70,8 @@ module spr_filter #(
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             column_sums[c] = SUM_BITS'(32);
-            for (int g = 0; g < GROUPS; g++) begin
-                column_sums[c] = column_sums[c] + SUM_BITS'(group_sums_q[g][c]);
+            for (int t = 0; t < V_TAPS; t++) begin
+                column_sums[c] = column_sums[c] + SUM_BITS'(vertical_low[t][c]) + (SUM_BITS'(vertical_high[t][c]) <<< 4);
             end
             columns[c] = E_BITS'(column_sums[c] >>> 6);
         end
@@ -87,22 +81,30 @@ module spr_filter #(
         columns_q <= columns;
     end
 
-    // Horizontal products
-    logic signed [PAIR_BITS-2:0] horizontal_products [4];
+    // Horizontal slice products, three unsigned slices and a signed top one
+    logic signed [16:0] horizontal_slices [4][4];
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < 4; c++) begin
-            horizontal_products[c] <= columns_q[c] * $signed(horizontal[12*c +: 12]);
+            for (int k = 0; k < 3; k++) begin
+                horizontal_slices[c][k] <= $signed({1'b0, columns_q[c][4*k +: 4]}) * $signed(horizontal[12*c +: 12]);
+            end
+            horizontal_slices[c][3] <= $signed(columns_q[c][E_BITS-1:12]) * $signed(horizontal[12*c +: 12]);
         end
     end
 
     // Sum, rounding and clamp
+    logic signed [TOTAL_BITS-1:0] total;
     logic signed [ROUNDED_BITS-1:0] rounded;
 
     always_comb begin
-        rounded = ROUNDED_BITS'((TOTAL_BITS'(horizontal_products[0]) + TOTAL_BITS'(horizontal_products[1])
-                               + TOTAL_BITS'(horizontal_products[2]) + TOTAL_BITS'(horizontal_products[3])
-                               + TOTAL_BITS'(2048)) >>> 12);
+        total = TOTAL_BITS'(2048);
+        for (int c = 0; c < 4; c++) begin
+            for (int k = 0; k < 4; k++) begin
+                total = total + (TOTAL_BITS'(horizontal_slices[c][k]) <<< (4*k));
+            end
+        end
+        rounded = ROUNDED_BITS'(total >>> 12);
     end
 
     always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
 // Packer from the filter's subpixels to 40-bit output beats on clk_quarter.
 // Four subpixels make a beat, which waits in a four-beat FIFO and then in a
 // staging register until the next clk_quarter edge takes it. The first beat of
-// a line may enter staging from the seventeenth edge after e0, so it leaves on the
-// first clk_quarter edge at or after e0 + 18. Staging changes only on edges that
+// a line may enter staging from the nineteenth edge after e0, so it leaves on the
+// first clk_quarter edge at or after e0 + 20. Staging changes only on edges that
 // are not clk_quarter edges, and it holds zeros on edges without a beat.
 module spr_packer (
     input  logic        clk,
@@ -21,7 +21,7 @@ module spr_packer (
     output logic        out_line
 );
 
-    localparam logic [3:0] FIRST_BEAT_WAIT = 4'd15;
+    localparam logic [4:0] FIRST_BEAT_WAIT = 5'd17;
 
     logic        clear;
     logic [29:0] assembly;
@@ -33,7 +33,7 @@ module spr_packer (
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  fifo_count;
-    logic [3:0]  wait_count;
+    logic [4:0]  wait_count;
     logic        sending;
     logic [7:0]  sent_count;
     logic        staging_valid;
@@ -97,15 +97,15 @@ module spr_packer (
     end
 
     // Line timing from e0 + 1, the edge that sees line_go
-    assign sending = line_active & (wait_count == 4'd0);
+    assign sending = line_active & (wait_count == 5'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wait_count <= 4'd0;
+            wait_count <= 5'd0;
         end else if (line_go) begin
             wait_count <= FIRST_BEAT_WAIT;
-        end else if (wait_count != 4'd0) begin
-            wait_count <= wait_count - 4'd1;
+        end else if (wait_count != 5'd0) begin
+            wait_count <= wait_count - 5'd1;
         end
     end
 

@@ -401,26 +401,32 @@ module spr_position_generator #(
         slope_nominal_y <= 20'(panel_y) * 20'sd80 - 20'sd128;
     end
 
-    // Horizontal products
+    // Horizontal products, in two slices of the fraction
     logic [1:0]         product_color;
     logic               product_odd;
     logic signed [23:0] product_left_x;
     logic signed [23:0] product_left_y;
-    logic signed [31:0] product_x;
-    logic signed [31:0] product_y;
+    logic signed [29:0] product_low_x;
+    logic signed [29:0] product_low_y;
+    logic signed [28:0] product_high_x;
+    logic signed [28:0] product_high_y;
     logic signed [19:0] product_nominal_x;
     logic signed [19:0] product_nominal_y;
-    logic signed [7:0]  fraction;
+    logic signed [4:0]  fraction_low;
+    logic signed [3:0]  fraction_high;
 
-    assign fraction = {1'b0, slope_fraction};
+    assign fraction_low = {1'b0, slope_fraction[3:0]};
+    assign fraction_high = {1'b0, slope_fraction[6:4]};
 
     always_ff @(posedge pipe_clock) begin
         product_color <= slope_color;
         product_odd <= slope_odd;
         product_left_x <= slope_left_x;
         product_left_y <= slope_left_y;
-        product_x <= fraction * slope_x;
-        product_y <= fraction * slope_y;
+        product_low_x <= fraction_low * slope_x;
+        product_low_y <= fraction_low * slope_y;
+        product_high_x <= fraction_high * slope_x;
+        product_high_y <= fraction_high * slope_y;
         product_nominal_x <= slope_nominal_x;
         product_nominal_y <= slope_nominal_y;
     end
@@ -436,8 +442,8 @@ module spr_position_generator #(
     always_ff @(posedge pipe_clock) begin
         sum_color <= product_color;
         sum_odd <= product_odd;
-        sum_x <= 19'(((32'(product_left_x) <<< 7) + product_x) >>> 13);
-        sum_y <= 19'(((32'(product_left_y) <<< 7) + product_y) >>> 13);
+        sum_x <= 19'(((32'(product_left_x) <<< 7) + (32'(product_high_x) <<< 4) + 32'(product_low_x)) >>> 13);
+        sum_y <= 19'(((32'(product_left_y) <<< 7) + (32'(product_high_y) <<< 4) + 32'(product_low_y)) >>> 13);
         sum_nominal_x <= product_nominal_x;
         sum_nominal_y <= product_nominal_y;
     end

@@ -6,7 +6,7 @@ module spr_slice_tb;
   localparam int BEATS_PER_LINE = 256;
   localparam int BEATS_PER_ROW = 320;
   localparam int FRAME_ROWS = 1280;
-  localparam int FIRST_BEAT_DELAY = 18;
+  localparam int FIRST_BEAT_DELAY = 20;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 4;
   localparam real SHIFT_PERIOD_NS = 40.0;
