@@ -599,7 +599,7 @@ Datapath to packer
      - meaning
    * - ``subpixel_valid``, ``subpixel_value[9:0]``
      - the next subpixel of the running line, in order. Subpixel 0 comes
-       between the twelfth and the fourteenth cycle after ``line_go``, and at
+       between the eleventh and the thirteenth cycle after ``line_go``, and at
        most one subpixel is given a cycle.
 
 The packer has room for every subpixel, so there is no backpressure.
