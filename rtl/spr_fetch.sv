@@ -1,7 +1,7 @@
 // Fetch unit: one lane per color, each with its own two window memories, and
 // a tap queue per lane. The merge takes one subpixel a cycle in output order
 // from the cycle after line_go, starts its coefficient reads and hands its taps
-// to the filter six cycles later, when the coefficients arrive. It also decides
+// to the filter seven cycles later, when the coefficients arrive. It also decides
 // whether a line start can use what the lanes have already fetched or must
 // restart the position generator at the new line.
 module spr_fetch #(
@@ -213,29 +213,42 @@ module spr_fetch #(
         end
     end
 
-    // Coefficient read at commit
+    // Coefficient read at commit. The request is registered here and again
+    // beside the memory, because it crosses the strip to the memory at its end.
     logic [ENTRY_WIDTH-1:0] pop_entry;
 
     assign pop_entry = commit_entry[pop_color];
-    assign coefficient_read = pop;
-    assign coefficient_phase_x = pop_entry[TAP_BITS +: 8];
-    assign coefficient_phase_y = pop_entry[TAP_BITS + 8 +: 8];
 
-    // Retire four cycles after commit
-    logic       retire_valid [4];
-    logic       retire_live [4];
-    logic [1:0] retire_color [4];
+    always_ff @(posedge clk) begin
+        if (!memory_rst_n) begin
+            coefficient_read <= 1'b0;
+        end else begin
+            coefficient_read <= pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        coefficient_phase_x <= pop_entry[TAP_BITS +: 8];
+        coefficient_phase_y <= pop_entry[TAP_BITS + 8 +: 8];
+    end
+
+    // Retire five cycles after commit
+    localparam int RETIRE_STAGES = 5;
+
+    logic       retire_valid [RETIRE_STAGES];
+    logic       retire_live [RETIRE_STAGES];
+    logic [1:0] retire_color [RETIRE_STAGES];
 
     always_ff @(posedge clk) begin
         if (!memory_rst_n || flush) begin
-            for (int s = 0; s < 4; s++) begin
+            for (int s = 0; s < RETIRE_STAGES; s++) begin
                 retire_valid[s] <= 1'b0;
                 retire_live[s] <= 1'b0;
             end
         end else begin
             retire_valid[0] <= pop;
             retire_live[0] <= pop;
-            for (int s = 1; s < 4; s++) begin
+            for (int s = 1; s < RETIRE_STAGES; s++) begin
                 retire_valid[s] <= retire_valid[s-1];
                 retire_live[s] <= retire_live[s-1] && !cancel;
             end
@@ -244,14 +257,14 @@ module spr_fetch #(
 
     always_ff @(posedge clk) begin
         retire_color[0] <= pop_color;
-        for (int s = 1; s < 4; s++) begin
+        for (int s = 1; s < RETIRE_STAGES; s++) begin
             retire_color[s] <= retire_color[s-1];
         end
     end
 
     always_comb begin
         for (int color = 0; color < 3; color++) begin
-            queue_retire[color] = retire_valid[3] && retire_color[3] == 2'(color);
+            queue_retire[color] = retire_valid[RETIRE_STAGES-1] && retire_color[RETIRE_STAGES-1] == 2'(color);
         end
     end
 
@@ -264,13 +277,13 @@ module spr_fetch #(
             retire_tap_valid <= 1'b0;
             tap_valid <= 1'b0;
         end else begin
-            retire_tap_valid <= retire_live[3] && !cancel;
+            retire_tap_valid <= retire_live[RETIRE_STAGES-1] && !cancel;
             tap_valid <= retire_tap_valid && !cancel;
         end
     end
 
     always_ff @(posedge clk) begin
-        retire_taps <= retire_entry[retire_color[3]][TAP_BITS-1:0];
+        retire_taps <= retire_entry[retire_color[RETIRE_STAGES-1]][TAP_BITS-1:0];
         taps <= retire_taps;
     end
 

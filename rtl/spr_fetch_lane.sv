@@ -163,10 +163,22 @@ module spr_fetch_lane #(
         end
     end
 
+    // The current record is loaded through a clock gate, because the advance
+    // decision arrives late and would otherwise drive the enable of every bit.
+    logic current_clock;
+
+    spr_clock_gate u_current_gate (
+        .clock_in    (clk),
+        .enable      (current_load),
+        .test_enable (scan_en),
+        .clock_out   (current_clock)
+    );
+
+    always_ff @(posedge current_clock) begin
+        current <= decoded;
+    end
+
     always_ff @(posedge clk) begin
-        if (current_load) begin
-            current <= decoded;
-        end
         if (push) begin
             waiting[write_index] <= position_request;
         end
@@ -272,8 +284,9 @@ module spr_fetch_lane #(
     end
 
     // Credits for the tap queue. A credit comes back at commit, before the
-    // entry retires, because a subpixel that advances after the commit reaches
-    // the queue one cycle after that entry has left it.
+    // entry retires. A subpixel that advances after the commit is written to
+    // the queue at the end of the cycle in which that entry retires at the
+    // earliest, so the retire still reads the old entry.
     logic [CREDIT_BITS-1:0] outstanding;
 
     // Lines started and entered. lines_open counts the lines that the merge

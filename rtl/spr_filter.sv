@@ -1,8 +1,10 @@
 // Separable polyphase filter with rounding and clamp. Every multiply is split
 // into 4-bit slices of its pixel or column operand, and the slice products are
 // registered before they are summed, because a whole 8 x 12 or 16 x 12 product
-// and its sum do not fit in one cycle. The four stages are vertical slices,
-// column values E, horizontal slices and the rounded result.
+// and its sum do not fit in one cycle. Each sum is reduced in carry-save form,
+// so a stage holds at most one carry chain. The five stages are vertical
+// slices, column values E, horizontal slices, the carry-save total and the
+// rounded result.
 module spr_filter #(
     parameter int V_TAPS = 4
 ) (
@@ -25,10 +27,44 @@ module spr_filter #(
     localparam int E_BITS = SUM_BITS - 6;
     localparam int TOTAL_BITS = 33;
     localparam int ROUNDED_BITS = TOTAL_BITS - 12;
+    localparam int COLUMN_TERMS = 2 * V_TAPS + 1;
+    localparam int TOTAL_TERMS = 17;
+
+    // Carry-save reduction of the first count terms to two, by rows of full
+    // adders. The terms are two's complement and every carry out of the top
+    // bit is dropped, which leaves the sum exact modulo 2^TOTAL_BITS.
+    typedef logic [TOTAL_BITS-1:0] term_t;
+
+    function automatic logic [2*TOTAL_BITS-1:0] carry_save(input term_t terms [TOTAL_TERMS], input int count);
+        term_t rows [TOTAL_TERMS];
+        term_t next [TOTAL_TERMS];
+        int    left;
+        int    used;
+
+        rows = terms;
+        left = count;
+        while (left > 2) begin
+            next = rows;
+            used = 0;
+            for (int i = 0; i + 2 < left; i += 3) begin
+                next[used] = rows[i] ^ rows[i + 1] ^ rows[i + 2];
+                next[used + 1] = ((rows[i] & rows[i + 1]) | (rows[i] & rows[i + 2]) | (rows[i + 1] & rows[i + 2])) << 1;
+                used += 2;
+            end
+            for (int i = left - left % 3; i < left; i++) begin
+                next[used] = rows[i];
+                used++;
+            end
+            rows = next;
+            left = used;
+        end
+        return {rows[1], rows[0]};
+    endfunction
 
     logic vertical_valid;
     logic column_valid;
     logic slice_valid;
+    logic total_valid;
     logic result_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -36,12 +72,14 @@ module spr_filter #(
             vertical_valid <= 1'b0;
             column_valid <= 1'b0;
             slice_valid <= 1'b0;
+            total_valid <= 1'b0;
             result_valid <= 1'b0;
         end else begin
             vertical_valid <= tap_valid && !cancel;
             column_valid <= vertical_valid && !cancel;
             slice_valid <= column_valid && !cancel;
-            result_valid <= slice_valid && !cancel;
+            total_valid <= slice_valid && !cancel;
+            result_valid <= total_valid && !cancel;
         end
     end
 
@@ -63,17 +101,25 @@ module spr_filter #(
     end
 
     // Column values E
-    logic signed [SUM_BITS-1:0] column_sums [4];
+    term_t                      column_terms [4][TOTAL_TERMS];
+    logic [2*TOTAL_BITS-1:0]    column_pairs [4];
+    logic [SUM_BITS-1:0]        column_sums [4];
     logic signed [E_BITS-1:0]   columns [4];
     logic signed [E_BITS-1:0]   columns_q [4];
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            column_sums[c] = SUM_BITS'(32);
-            for (int t = 0; t < V_TAPS; t++) begin
-                column_sums[c] = column_sums[c] + SUM_BITS'(vertical_low[t][c]) + (SUM_BITS'(vertical_high[t][c]) <<< 4);
+            for (int i = 0; i < TOTAL_TERMS; i++) begin
+                column_terms[c][i] = '0;
             end
-            columns[c] = E_BITS'(column_sums[c] >>> 6);
+            for (int t = 0; t < V_TAPS; t++) begin
+                column_terms[c][2*t] = TOTAL_BITS'(vertical_low[t][c]);
+                column_terms[c][2*t + 1] = TOTAL_BITS'(vertical_high[t][c]) << 4;
+            end
+            column_terms[c][2*V_TAPS] = TOTAL_BITS'(32);
+            column_pairs[c] = carry_save(column_terms[c], COLUMN_TERMS);
+            column_sums[c] = SUM_BITS'(column_pairs[c][TOTAL_BITS +: TOTAL_BITS] + column_pairs[c][0 +: TOTAL_BITS]);
+            columns[c] = E_BITS'($signed(column_sums[c]) >>> 6);
         end
     end
 
@@ -93,19 +139,33 @@ module spr_filter #(
         end
     end
 
-    // Sum, rounding and clamp
-    logic signed [TOTAL_BITS-1:0] total;
-    logic signed [ROUNDED_BITS-1:0] rounded;
+    // Carry-save total of the 16 slices and the rounding constant
+    term_t                   total_terms [TOTAL_TERMS];
+    logic [2*TOTAL_BITS-1:0] total_pair;
+    term_t                   total_sum;
+    term_t                   total_carry;
 
     always_comb begin
-        total = TOTAL_BITS'(2048);
         for (int c = 0; c < 4; c++) begin
             for (int k = 0; k < 4; k++) begin
-                total = total + (TOTAL_BITS'(horizontal_slices[c][k]) <<< (4*k));
+                total_terms[4*c + k] = TOTAL_BITS'(horizontal_slices[c][k]) << (4*k);
             end
         end
-        rounded = ROUNDED_BITS'(total >>> 12);
+        total_terms[16] = TOTAL_BITS'(2048);
+        total_pair = carry_save(total_terms, TOTAL_TERMS);
     end
+
+    always_ff @(posedge clk) begin
+        total_sum <= total_pair[0 +: TOTAL_BITS];
+        total_carry <= total_pair[TOTAL_BITS +: TOTAL_BITS];
+    end
+
+    // Rounding and clamp
+    logic signed [TOTAL_BITS-1:0]   total;
+    logic signed [ROUNDED_BITS-1:0] rounded;
+
+    assign total = total_sum + total_carry;
+    assign rounded = ROUNDED_BITS'(total >>> 12);
 
     always_ff @(posedge clk) begin
         if (rounded < 0) begin

@@ -245,10 +245,12 @@ module spr_position_generator #(
     assign blend_product = $signed({1'b0, blend_fraction}) * blend_difference;
     assign blend_column = 24'((25'(blend_upper) <<< 7) + blend_product);
 
-    // Column registers
+    // Column registers. The slope of each component is formed at the shift,
+    // so the walk only selects it.
     logic signed [23:0] column_next [6];
     logic signed [23:0] column_left [6];
     logic signed [23:0] column_right [6];
+    logic signed [24:0] column_slope [6];
     logic               shift_clock;
 
     for (genvar index = 0; index < 6; index++) begin : g_next
@@ -279,6 +281,9 @@ module spr_position_generator #(
     always_ff @(posedge shift_clock) begin
         column_left <= column_right;
         column_right <= column_next;
+        for (int index = 0; index < 6; index++) begin
+            column_slope[index] <= 25'(column_next[index]) - 25'(column_right[index]);
+        end
     end
 
     // Walk
@@ -395,8 +400,8 @@ module spr_position_generator #(
         slope_fraction <= {pixel[4:0], green, 1'b1};
         slope_left_x <= column_left[{color, 1'b0}];
         slope_left_y <= column_left[{color, 1'b1}];
-        slope_x <= 25'(column_right[{color, 1'b0}]) - 25'(column_left[{color, 1'b0}]);
-        slope_y <= 25'(column_right[{color, 1'b1}]) - 25'(column_left[{color, 1'b1}]);
+        slope_x <= column_slope[{color, 1'b0}];
+        slope_y <= column_slope[{color, 1'b1}];
         slope_nominal_x <= 20'(panel_x) * 20'sd80 - 20'sd128;
         slope_nominal_y <= 20'(panel_y) * 20'sd80 - 20'sd128;
     end
