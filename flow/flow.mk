@@ -56,9 +56,22 @@ EARLY_TOML := $(if $(wildcard $(FLOW_ROOT)/signoff/spr_slice.toml),signoff/spr_s
 early:
 	cd $(FLOW_ROOT) && signoff run $(EARLY_TOML) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# Timing report and the key lines of the placed design
+FLOW_SUFFIX := $(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
+FLOW_SYNTH_STAT := $(FLOW_WORK)/reports/ihp-sg13g2/spr_slice/$(FLOW_VARIANT)/synth_stat.txt
+
 place-report:
 	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit -threads 4 flow/scripts/report_place.tcl \
-	    2>&1 | tee $(FLOW_WORK)/place_report_$(FLOW_VARIANT).txt
+	    > $(FLOW_WORK)/place_report$(FLOW_SUFFIX).txt 2>&1
+	-$(FLOOR_CHECK) --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_MK_DIR)/config.mk > $(FLOW_WORK)/check_floorplan$(FLOW_SUFFIX).txt
+	{ cat $(dir $(FLOW_SYNTH_STAT))synth_rtl_state.txt; \
+	  awk '/ cells$$/ && !total {total = $$1} /sg13g2_buf_/ {buffers += $$1} /sg13g2_tie/ {ties += $$1} /RM_IHPSG13/ {macros += $$1} \
+	      END {printf "synthesis: %d cells, %d logic cells, %d buffers, %d ties, %d memories\n", total, total - buffers - ties - macros, buffers, ties, macros}' \
+	      $(FLOW_SYNTH_STAT); \
+	  grep -h '^summary' $(FLOW_WORK)/place_report$(FLOW_SUFFIX).txt; \
+	  grep -h -E '^(PASS|FAIL|KNOWN) (utilization|density|keep-outs|scan flops)|passed' $(FLOW_WORK)/check_floorplan$(FLOW_SUFFIX).txt; \
+	  grep -h -E '^Design area' $(FLOW_WORK)/place_report$(FLOW_SUFFIX).txt; } > $(FLOW_WORK)/place_summary$(FLOW_SUFFIX).txt
+	cat $(FLOW_WORK)/place_summary$(FLOW_SUFFIX).txt
 
 # Picture of the placed design
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -68,4 +81,4 @@ place-image:
 	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def" > $(FLOW_WORK)/write_def.tcl
 	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_def.tcl > /dev/null
 	klayout -zz -r $(FLOW_MK_DIR)/scripts/save_image.py -rd def=$(FLOW_RESULTS)/3_place.def \
-	    -rd out=$(FLOW_WORK)/spr_slice_$(FLOW_VARIANT)_placed.png -rd lefs="$(FLOW_LEFS)"
+	    -rd out=$(FLOW_WORK)/spr_slice$(FLOW_SUFFIX)_placed.png -rd lefs="$(FLOW_LEFS)"

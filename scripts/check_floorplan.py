@@ -2,6 +2,7 @@
 """Hold the placed spr_slice and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -124,17 +125,55 @@ def overlap(first, second):
     return width * height if width > 0 and height > 0 else 0.0
 
 
+def read_pending(path):
+    """Rows of the pending list whose key has no colon, which are the project's own checks."""
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.strip().split(None, 1)
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    """Verdicts, with failures on the pending list reported as known misses."""
+
+    def __init__(self, pending):
+        self.pending = {key: reason for key, reason in pending.items() if key.startswith("floorplan_")}
+        self.used = set()
         self.failed = 0
         self.passed = 0
+        self.known = 0
 
     def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if ok:
-            self.passed += 1
-        else:
+        # A check is listed by its name, for example floorplan_density or
+        # floorplan_orientation_south, and a row may end in a wildcard.
+        key = "floorplan_" + re.sub(r"\W+", "_", name).strip("_")
+        listed = [row for row in self.pending if fnmatch.fnmatchcase(key, row)]
+        self.used.update(listed)
+        if ok and listed:
+            print(f"FAIL {name}: {detail}, but {listed[0]} is pending, so its row must go")
             self.failed += 1
+        elif ok:
+            print(f"PASS {name}: {detail}")
+            self.passed += 1
+        elif listed:
+            print(f"KNOWN {name}: {detail} (pending: {self.pending[listed[0]]})")
+            self.known += 1
+        else:
+            print(f"FAIL {name}: {detail}")
+            self.failed += 1
+
+    def close(self):
+        for row in sorted(set(self.pending) - self.used):
+            print(f"FAIL pending {row}: no check of this name")
+            self.failed += 1
+        if self.known:
+            print(f"{self.known} known misses on the pending list")
+        print(f"{self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
 
 
 def main():
@@ -143,6 +182,8 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_path")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"),
+                        help="pending list, or none")
     arguments = parser.parse_args()
 
     config = read_config(arguments.config)
@@ -154,7 +195,7 @@ def main():
             design = parse_def(def_path)
     else:
         design = parse_def(arguments.def_path)
-    report = Report()
+    report = Report(read_pending(None if arguments.pending == "none" else arguments.pending))
 
     # Core outline from the rows
     rows = design["rows"]
@@ -330,8 +371,7 @@ def main():
     else:
         report.check("scan chains", design["scanchains"] == chains, f"{design['scanchains']} of {chains}")
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    return 1 if report.failed else 0
+    return report.close()
 
 
 if __name__ == "__main__":

@@ -17,20 +17,36 @@ read_sdc constraints/spr_slice.sdc
 source $kit/setRC.tcl
 estimate_parasitics -placement
 
-# Summary per corner
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+# Summary per corner and clock
+# Path lists are read at once because the next search frees them. Totals
+# count each failing endpoint once, at its worst path.
 foreach corner {slow fast} {
-    puts "corner $corner"
-    report_checks -scenes $corner -path_delay max -group_path_count 1 -format end
-    report_checks -scenes $corner -path_delay min -group_path_count 1 -format end
+    foreach check {max min} {
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+            incr failing
+        }
+        set worst 1e9
+        foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+        }
+        puts [format "summary %s %s worst %.3f ns total %.2f ns failing %d" $corner \
+            [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $failing]
+    }
+}
+foreach clock {clk_core clk_half clk_quarter clk_ring} {
+    set paths [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
+    if {[llength $paths]} {
+        puts [format "summary slow setup %s %.3f ns" $clock [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    }
 }
 
-# Worst paths
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew capacitance input_pin fanout} -digits 3
+# Worst setup endpoints and paths
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance input_pin fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 3
-report_clock_min_period
 report_design_area
