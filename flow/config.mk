@@ -35,7 +35,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-export ABC_AREA = 1
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 9259
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -58,14 +58,20 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # Timing-driven global placement does not run with scan flops on this kit.
 export GPL_TIMING_DRIVEN = 0
-# The tree and repair add 15 to 20% of cell area, so the target leaves that
-# room below the 65% that every region must stay under after growth.
-export PLACE_DENSITY = 0.48
+# The tree and repair add 15 to 20% of cell area, so every 50 um region must
+# stay under 54% after placement (65% after growth). The placer still crowds
+# the memory pins at any target, and the placement hooks spread those regions.
+# They need room nearby, which 0.48 did not leave, while 0.40 cost 2 ns.
+export PLACE_DENSITY = 0.42
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/memory_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_repair.tcl
+# The wirelength improver packs the spread regions again.
+export ENABLE_DPO = 0
 
 # Floorplan targets read by scripts/check_floorplan.py
 export SPR_MAX_DENSITY_AFTER_GROWTH = 0.65
@@ -73,10 +79,11 @@ export SPR_GROWTH = 1.2
 export SPR_SCAN_CHAINS = 8
 
 # Restart a stage when its hook script changes
-# A change of these settings restarts the floorplan too. Synthesis settings
-# take effect after make clean_synth.
+# A change of these settings restarts the floorplan too. Other synthesis
+# settings take effect after make clean_synth.
 SPR_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(SPR_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(SPR_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
-$(SPR_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(SPR_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
-$(SPR_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(SPR_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scripts/spread_cells.tcl
+$(SPR_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL) $(FLOW_DIR)/scripts/global_connect.tcl
+$(SPR_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/scripts/spread_cells.tcl $(FLOW_DIR)/scripts/global_connect.tcl

@@ -176,11 +176,14 @@ module spr_fetch #(
     end
 
     // Merge in output order. A pop in the cycle of a line start belongs to the
-    // old line and is dropped by the registered flush that follows it.
+    // old line and is dropped by the registered flush that follows it. The
+    // color of the next pop is registered with the count, because the pop
+    // goes out to the queues and back within the cycle.
     logic [1:0] pop_color;
+    logic [1:0] following_color;
     logic       pop;
 
-    assign pop_color = count[0] ? 2'd1 : ((count[1] ^ line[0]) ? 2'd2 : 2'd0);
+    assign following_color = !count[0] ? 2'd1 : ((!count[1] ^ line[0]) ? 2'd2 : 2'd0);
     assign pop = active && queue_available[pop_color] && !flush;
 
     always_comb begin
@@ -200,12 +203,14 @@ module spr_fetch #(
             active <= 1'b1;
             line <= line_number;
             count <= 10'd0;
+            pop_color <= line_number[0] ? 2'd2 : 2'd0;
             next_line <= {1'b0, line_number};
         end else if (line_abort) begin
             active <= 1'b0;
             next_line <= 11'h7ff;
         end else if (pop) begin
             count <= count + 10'd1;
+            pop_color <= following_color;
             if (count == 10'h3ff) begin
                 active <= 1'b0;
                 next_line <= {1'b0, line} + 11'd1;

@@ -1,10 +1,11 @@
-// Fetch lane of one color. A request stage compares the rows and words that
-// the next subpixel needs with the row cache tags, issues the missing reads to
-// the even and odd row memories (one each a cycle) and updates the tags at
-// once. The subpixel then runs down a delay line that matches the read latency
-// and picks its 4 x V_TAPS pixels from the cache, which the read data loads
-// directly. Reads land in the cache only after every earlier subpixel of the
-// lane has been extracted, so a fill never overwrites a word still in use.
+// Fetch lane of one color. The rows and words that a subpixel needs are
+// compared with the row cache tags one cycle before it reaches the request
+// stage, which issues the missing reads to the even and odd row memories (one
+// each a cycle) and updates the tags at once. The subpixel then runs down a
+// delay line that matches the read latency and picks its 4 x V_TAPS pixels from
+// the cache, which the read data loads directly. Reads land in the cache only
+// after every earlier subpixel of the lane has been extracted, so a fill never
+// overwrites a word still in use.
 module spr_fetch_lane #(
     parameter int V_TAPS = 4,
     parameter int QUEUE_DEPTH = 4,
@@ -84,11 +85,12 @@ module spr_fetch_lane #(
     // Two-entry input buffer and request register. The buffer lets the
     // position generator go on while the lane is busy with a word change.
     // Its entries stay in place and a read pointer moves, so the advance
-    // decision only drives a few flops here.
+    // decision only drives a few flops here. Records are decoded on entry,
+    // so the waiting ones can be compared with the tags a cycle ahead.
     position_t position_request;
-    position_t waiting [2];
-    position_t head;
     request_t  decoded;
+    request_t  waiting [2];
+    request_t  head;
     request_t  current;
     logic      write_index;
     logic      read_index;
@@ -129,7 +131,7 @@ module spr_fetch_lane #(
     end
 
     // Position record decode. The slot base address of every tap row is
-    // formed here, one stage ahead of the request loop.
+    // formed here, ahead of the request loop.
     logic [V_TAPS-1:0] row_steps;
     logic [3:0]        column_steps;
     logic [2:0]        row_count;
@@ -138,26 +140,26 @@ module spr_fetch_lane #(
     logic [3:0]        slot;
     logic [1:0]        column_count;
 
-    assign row_steps = {head.row_steps, 1'b0};
-    assign column_steps = {head.column_steps, 1'b0};
+    assign row_steps = {position_request.row_steps, 1'b0};
+    assign column_steps = {position_request.column_steps, 1'b0};
 
     always_comb begin
-        decoded.row_clamp = head.row_clamp;
-        decoded.col_clamp = head.col_clamp;
-        decoded.phase_y = head.phase_y;
-        decoded.phase_x = head.phase_x;
+        decoded.row_clamp = position_request.row_clamp;
+        decoded.col_clamp = position_request.col_clamp;
+        decoded.phase_y = position_request.phase_y;
+        decoded.phase_x = position_request.phase_x;
         column_count = 2'd0;
         for (int c = 0; c < 4; c++) begin
             column_count = column_count + 2'(column_steps[c]);
-            decoded.columns[10*c +: 10] = head.column + 10'(column_count);
+            decoded.columns[10*c +: 10] = position_request.column + 10'(column_count);
         end
         row_count = 3'd0;
         for (int t = 0; t < V_TAPS; t++) begin
             row_count = row_count + 3'(row_steps[t]);
-            slot_step = 2'(({2'b0, head.row[0]} + row_count) >> 1);
-            slot_sum = {1'b0, head.slot} + {3'b0, slot_step};
+            slot_step = 2'(({2'b0, position_request.row[0]} + row_count) >> 1);
+            slot_sum = {1'b0, position_request.slot} + {3'b0, slot_step};
             slot = (slot_sum >= 5'd10) ? 4'(slot_sum - 5'd10) : slot_sum[3:0];
-            decoded.rows[11*t +: 11] = head.row + 11'(row_count);
+            decoded.rows[11*t +: 11] = position_request.row + 11'(row_count);
             decoded.duplicates[t] = (t != 0) && !row_steps[t];
             decoded.bases[10*t +: 10] = 10'(slot) * 10'd88;
         end
@@ -175,12 +177,12 @@ module spr_fetch_lane #(
     );
 
     always_ff @(posedge current_clock) begin
-        current <= decoded;
+        current <= head;
     end
 
     always_ff @(posedge clk) begin
         if (push) begin
-            waiting[write_index] <= position_request;
+            waiting[write_index] <= decoded;
         end
     end
 
@@ -192,6 +194,44 @@ module spr_fetch_lane #(
     logic [6:0]            tag_word [ENTRIES][2];
     logic                  tag_early [ENTRIES][2];
 
+    // Needed rows and words of the held and the two waiting records
+    logic [10:0]           rows [V_TAPS];
+    logic [ENTRY_BITS-1:0] entries [V_TAPS];
+    logic [6:0]            words [2];
+    request_t              candidates [3];
+    logic [10:0]           candidate_rows [3][V_TAPS];
+    logic [6:0]            candidate_low [3];
+    logic [6:0]            candidate_high [3];
+    logic [6:0]            candidate_words [3][2];
+    logic                  candidate_needed [3][2];
+    logic                  candidate_written [3][V_TAPS];
+
+    assign candidates = '{current, waiting[0], waiting[1]};
+
+    always_comb begin
+        for (int c = 0; c < 3; c++) begin
+            for (int t = 0; t < V_TAPS; t++) begin
+                candidate_rows[c][t] = candidates[c].rows[11*t +: 11];
+            end
+            candidate_low[c] = candidates[c].columns[9:3];
+            candidate_high[c] = candidates[c].columns[39:33];
+        end
+        for (int c = 0; c < 3; c++) begin
+            for (int p = 0; p < 2; p++) begin
+                candidate_needed[c][p] = (candidate_low[c][0] == 1'(p)) || (candidate_high[c][0] == 1'(p));
+                candidate_words[c][p] = (candidate_low[c][0] == 1'(p)) ? candidate_low[c] : candidate_high[c];
+            end
+            for (int t = 0; t < V_TAPS; t++) begin
+                candidate_written[c][t] = candidate_rows[c][t] < rows_written;
+            end
+        end
+        for (int t = 0; t < V_TAPS; t++) begin
+            rows[t] = candidate_rows[0][t];
+            entries[t] = rows[t][ENTRY_BITS-1:0];
+        end
+        words = candidate_words[0];
+    end
+
     // Written flags of the current rows, one cycle behind rows_written. A
     // late flag only holds a waiting subpixel a cycle longer or marks a word
     // early, which costs a repeated read at most.
@@ -199,42 +239,64 @@ module spr_fetch_lane #(
 
     always_ff @(posedge clk) begin
         for (int t = 0; t < V_TAPS; t++) begin
-            if (current_load) begin
-                written[t] <= decoded.rows[11*t +: 11] < rows_written;
-            end else begin
-                written[t] <= current.rows[11*t +: 11] < rows_written;
+            written[t] <= !current_load ? candidate_written[0][t] : candidate_written[1 + int'(read_index)][t];
+        end
+    end
+
+    // Misses of the next cycle's record, compared a cycle ahead against the
+    // tags as this cycle's issue leaves them. The advance decision then only
+    // selects between the held record's misses and those of the head.
+    logic [ENTRY_BITS-1:0] candidate_entry;
+    logic                  candidate_bank;
+    logic                  tag_hit;
+    logic                  issue_hit;
+    logic                  replaced;
+    logic                  next_miss [3][V_TAPS][2];
+    logic                  miss_held [V_TAPS][2];
+    logic                  miss [V_TAPS][2];
+    logic                  issue [2];
+    logic                  pick_parity [2];
+    logic [10:0]           issue_row [2];
+    logic                  issue_written [2];
+
+    always_comb begin
+        for (int c = 0; c < 3; c++) begin
+            for (int t = 0; t < V_TAPS; t++) begin
+                candidate_entry = candidate_rows[c][t][ENTRY_BITS-1:0];
+                candidate_bank = candidate_rows[c][t][0];
+                for (int p = 0; p < 2; p++) begin
+                    tag_hit = tag_valid[candidate_entry][p]
+                           && !(tag_early[candidate_entry][p] && candidate_written[c][t])
+                           && tag_row[candidate_entry][p] == candidate_rows[c][t]
+                           && tag_word[candidate_entry][p] == candidate_words[c][p];
+                    issue_hit = !(!issue_written[candidate_bank] && candidate_written[c][t])
+                             && issue_row[candidate_bank] == candidate_rows[c][t]
+                             && words[pick_parity[candidate_bank]] == candidate_words[c][p];
+                    replaced = issue[candidate_bank] && pick_parity[candidate_bank] == 1'(p)
+                            && issue_row[candidate_bank][ENTRY_BITS-1:0] == candidate_entry;
+                    next_miss[c][t][p] = candidate_needed[c][p] && !candidates[c].duplicates[t]
+                                      && !(replaced && issue_hit) && !(!replaced && tag_hit);
+                end
             end
         end
     end
 
-    // Needed words and misses
-    logic [10:0]           rows [V_TAPS];
-    logic [ENTRY_BITS-1:0] entries [V_TAPS];
-    logic [6:0]            word_low;
-    logic [6:0]            word_high;
-    logic [6:0]            words [2];
-    logic                  word_needed [2];
-    logic                  miss [V_TAPS][2];
-
-    assign word_low = current.columns[9:3];
-    assign word_high = current.columns[39:33];
-
-    always_comb begin
-        for (int p = 0; p < 2; p++) begin
-            word_needed[p] = (word_low[0] == 1'(p)) || (word_high[0] == 1'(p));
-            words[p] = (word_low[0] == 1'(p)) ? word_low : word_high;
-        end
-        for (int t = 0; t < V_TAPS; t++) begin
-            rows[t] = current.rows[11*t +: 11];
-            entries[t] = rows[t][ENTRY_BITS-1:0];
-        end
+    // The selects are written as gates, not as multiplexers, to keep
+    // synthesis from sharing one comparator behind the late selects.
+    always_ff @(posedge clk) begin
         for (int t = 0; t < V_TAPS; t++) begin
             for (int p = 0; p < 2; p++) begin
-                miss[t][p] = current_valid && word_needed[p] && !current.duplicates[t]
-                          && !(tag_valid[entries[t]][p]
-                               && !(tag_early[entries[t]][p] && written[t])
-                               && tag_row[entries[t]][p] == rows[t]
-                               && tag_word[entries[t]][p] == words[p]);
+                miss_held[t][p] <= (!current_load && next_miss[0][t][p])
+                                || (current_load && !read_index && next_miss[1][t][p])
+                                || (current_load && read_index && next_miss[2][t][p]);
+            end
+        end
+    end
+
+    always_comb begin
+        for (int t = 0; t < V_TAPS; t++) begin
+            for (int p = 0; p < 2; p++) begin
+                miss[t][p] = current_valid && miss_held[t][p];
             end
         end
     end
@@ -244,12 +306,8 @@ module spr_fetch_lane #(
     // keeps the pick itself off the advance path.
     logic                  pick [2][V_TAPS][2];
     logic                  pick_found [2];
-    logic                  pick_parity [2];
-    logic                  issue [2];
     logic                  several [2];
     logic                  covered;
-    logic [10:0]           issue_row [2];
-    logic                  issue_written [2];
     logic [9:0]            issue_address [2];
 
     always_comb begin

@@ -3,7 +3,8 @@
 // staging register until the next clk_quarter edge takes it. The first beat of
 // a line may enter staging from the nineteenth edge after e0, so it leaves on the
 // first clk_quarter edge at or after e0 + 20. Staging changes only on edges that
-// are not clk_quarter edges, and it holds zeros on edges without a beat.
+// are not clk_quarter edges, and the output holds zeros on edges without a
+// beat.
 module spr_packer (
     input  logic        clk,
     input  logic        rst_n,
@@ -27,6 +28,7 @@ module spr_packer (
     logic [29:0] assembly;
     logic [1:0]  assembly_count;
     logic        first_pending;
+    logic        complete;
     logic        push;
     logic        pop;
     logic [40:0] fifo_entry [4];
@@ -46,7 +48,8 @@ module spr_packer (
     assign clear = line_go | line_abort | ~run;
 
     // Beat assembly, subpixel 4b + i in bits 10i + 9 : 10i
-    assign push = subpixel_valid & line_active & (assembly_count == 2'd3) & ~clear;
+    assign complete = subpixel_valid & line_active & (assembly_count == 2'd3);
+    assign push = complete & ~clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -69,9 +72,11 @@ module spr_packer (
         end
     end
 
-    // Beat FIFO
+    // Beat FIFO. An entry is written even in a clear cycle, because clear
+    // comes late from line_go and run. The pointers are reset then, so the
+    // entry is written again before it is read.
     always_ff @(posedge clk) begin
-        if (push) begin
+        if (complete) begin
             fifo_entry[write_pointer] <= {first_pending, subpixel_value, assembly};
         end
     end
@@ -131,25 +136,31 @@ module spr_packer (
         end
     end
 
-    // Staging, read by clk_quarter
+    // Staging, read by clk_quarter. The beat itself loads without clear and
+    // the output masks it with staging_valid, to keep the late clear off
+    // the 41 staging bits.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             staging_valid <= 1'b0;
-            staging_line <= 1'b0;
-            staging_data <= 40'd0;
             staging_taken <= 1'b0;
         end else if (quarter_edge_next) begin
             staging_taken <= staging_valid;
         end else if (clear) begin
             staging_valid <= 1'b0;
-            staging_line <= 1'b0;
-            staging_data <= 40'd0;
             staging_taken <= 1'b0;
         end else if (staging_free) begin
             staging_valid <= pop;
-            staging_line <= pop & fifo_entry[read_pointer][40];
-            staging_data <= pop ? fifo_entry[read_pointer][39:0] : 40'd0;
             staging_taken <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staging_line <= 1'b0;
+            staging_data <= 40'd0;
+        end else if (!quarter_edge_next && staging_free) begin
+            staging_line <= fifo_entry[read_pointer][40];
+            staging_data <= fifo_entry[read_pointer][39:0];
         end
     end
 
@@ -161,8 +172,8 @@ module spr_packer (
             out_data <= 40'd0;
         end else begin
             out_valid <= staging_valid;
-            out_line <= staging_line;
-            out_data <= staging_data;
+            out_line <= staging_valid & staging_line;
+            out_data <= staging_valid ? staging_data : 40'd0;
         end
     end
 

@@ -240,13 +240,15 @@ module spr_position_generator #(
     end
 
     logic signed [24:0] blend_product;
-    logic signed [23:0] blend_column;
 
     assign blend_product = $signed({1'b0, blend_fraction}) * blend_difference;
-    assign blend_column = 24'((25'(blend_upper) <<< 7) + blend_product);
 
-    // Column registers. The slope of each component is formed at the shift,
-    // so the walk only selects it.
+    // Column registers. The blend keeps its product and upper offset apart,
+    // and they are added only at the shift, which keeps the multiplier and the
+    // adder in separate cycles without delaying the column. The slope of each
+    // component is formed at the shift as well, so the walk only selects it.
+    logic signed [16:0] next_upper [6];
+    logic signed [24:0] next_product [6];
     logic signed [23:0] column_next [6];
     logic signed [23:0] column_left [6];
     logic signed [23:0] column_right [6];
@@ -255,7 +257,8 @@ module spr_position_generator #(
 
     for (genvar index = 0; index < 6; index++) begin : g_next
         logic               next_clock;
-        logic signed [23:0] value;
+        logic signed [16:0] upper;
+        logic signed [24:0] product;
 
         spr_clock_gate u_gate (
             .clock_in    (clk),
@@ -265,10 +268,13 @@ module spr_position_generator #(
         );
 
         always_ff @(posedge next_clock) begin
-            value <= blend_column;
+            upper <= blend_upper;
+            product <= blend_product;
         end
 
-        assign column_next[index] = value;
+        assign next_upper[index] = upper;
+        assign next_product[index] = product;
+        assign column_next[index] = 24'((25'(upper) <<< 7) + product);
     end
 
     spr_clock_gate u_shift_gate (
@@ -282,7 +288,7 @@ module spr_position_generator #(
         column_left <= column_right;
         column_right <= column_next;
         for (int index = 0; index < 6; index++) begin
-            column_slope[index] <= 25'(column_next[index]) - 25'(column_right[index]);
+            column_slope[index] <= (25'(next_upper[index]) <<< 7) + next_product[index] - 25'(column_right[index]);
         end
     end
 
