@@ -162,4 +162,19 @@ section.
 Status of the runs
 ------------------
 
-The status below is from the latest recorded run in runs/.
+Every bench run named above passes on the RTL of the latest record in runs/,
+under ``signoff run --only lock,design,bench``. The rows covered by sign-off
+timing, the skew measurement and placed timing of the coefficient path wait
+for the clock tree and routing, which have not been run yet. Placed timing
+does not yet meet its bar, and runs/ gives the figures. The floorplan rows are
+held by the floorplan check in CI.
+
+A zero-delay simulation cannot show the two asynchronous cases (a falling
+``rst_n`` inside a macro's hold window, and a ring reset that changes a held
+command while the core captures it). For those the design removes the
+asynchronous path itself: no macro-input register and no held ring register
+has a reset. One residual path is known. The run bit and the line strobes
+that feed the memory request logic come from registers that ``rst_n`` clears
+asynchronously, so a falling ``rst_n`` right at a clock edge can still make a
+request register go metastable. The wrapper's falling-edge register then gives
+it half a period to settle.

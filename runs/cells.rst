@@ -1,0 +1,31 @@
+Cell count against V_TAPS
+=========================
+
+The plan sizes the slice at about 32,000 cells, and ``V_TAPS`` (3 to 5) is
+the knob that moves size most. We synthesized the full RTL at each value with
+Yosys (``synth -flatten -booth``, ``dfflibmap`` and ``abc`` on the typical
+library) and counted the mapped cells, buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - V_TAPS
+     - mapped cells
+     - cell area (um2)
+   * - 3
+     - 38,116
+     - 839,925
+   * - 4
+     - 43,257
+     - 938,997
+   * - 5
+     - 58,143
+     - 1,304,050
+
+Run: lead synthesis of commit a88b139, build/lead/s3.ys to s5.ys (scripts not
+kept). Three taps come nearest to 32,000, so ``V_TAPS`` is 3. Even so the
+count is about 19% over the plan. Most of the excess is in the fetch lanes
+(row caches, tap queues and the 16-pixel extraction muxes, about 15,600 cells
+at three taps against 7,000 planned) and in the position generator (7,200
+against 4,000). The count that sign-off reads (``logic_cells`` of the flow's
+netlist) and the placed count are recorded with each flow run.
