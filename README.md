@@ -38,8 +38,8 @@ run come next.
 - The logic is about 58% over the planned 32,000 cells, even at three
   vertical taps, mostly in the fetch lanes and the position generator.
 - The mutant draw catches 25 of 30, one short of its bar. Four survivors sit
-  in redundant logic that changes no output, and one costs only lane
-  bandwidth (signoff/pending).
+  in redundant logic that changes no output, and one in the lane look-ahead
+  has no test yet (signoff/pending).
 - Scan chains are not stitched, and no clock tree, routing, GDS or full
   sign-off run exists yet, so requirement 8's slack table and the clock
   targets are not measured.
