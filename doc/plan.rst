@@ -500,7 +500,7 @@ column-data block to the south. The nine macros take 1.99 mm2 (seven
 With about 0.66 mm2 of synthesized cells and 53% utilization the core would
 be about 5.0 mm2, roughly 5000 x 1000 um. The synthesis sets the exact figure,
 and the outline is fixed at RTL freeze. The RTL as it stands gives 1.06 mm2
-of cells at synthesis (3.05 mm2 with the macros), so the core of run ``lead1`` is 5343 x 1066 um
+of cells at synthesis (3.05 mm2 with the macros), so the core of run ``trial3`` is 5343 x 1066 um
 (5.70 mm2), 57.3% full after placement and repair. The macros keep 40 um
 halos, the gaps beside green are 290 um and the band between the rows is
 about 380 um.

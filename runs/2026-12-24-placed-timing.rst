@@ -46,7 +46,7 @@ two's filter work moved its worst path off the filter entirely, but the
 figures swung by up to 1.5 ns between runs whose only change was placement,
 so we froze a copy of the flow to compare RTL variants.
 
-The last run's report (``lead1``, flow of fea1ccb):
+The last run's report (``trial3``, flow of fea1ccb):
 
 .. code-block:: text
 

@@ -22,8 +22,8 @@ library) and counted the mapped cells, buffers included.
      - 58,143
      - 1,304,050
 
-Run: lead synthesis of commit a88b139, build/lead/s3.ys to s5.ys (scripts not
-kept). Three taps come nearest to 32,000, so ``V_TAPS`` is 3. Even so the
+Run: a plain Yosys synthesis of commit a88b139 with ``read_slang -G V_TAPS=N``
+(the script was not kept, so this table is not rebuilt by make). Three taps come nearest to 32,000, so ``V_TAPS`` is 3. Even so the
 count is about 19% over the plan. Most of the excess is in the fetch lanes
 (row caches, tap queues and the 16-pixel extraction muxes, about 15,600 cells
 at three taps against 7,000 planned) and in the position generator (7,200

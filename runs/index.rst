@@ -46,7 +46,7 @@ no run has reached yet. Area is the placed standard-cell area.
      - not routed
      - not routed
      - 1.194
-   * - lane look-ahead and setup repair (``lead1``)
+   * - lane look-ahead and setup repair (``trial3``)
      - fea1ccb
      - detailed placement
      - -0.79

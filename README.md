@@ -24,10 +24,10 @@ run come next.
 | line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 23 (D = 20, so 20 to 23) | bench `workload` and `phases` |
 | throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh | bench `workload` |
 | div_sync mid-line, phases realigned, latency bounded | requirement 8 | passes from every offset | bench `div_sync` |
-| placed setup slack, slow corner, 9.259 ns | no worse than -0.46 ns | -0.79 ns (TNS -1.97 ns) | flow `lead1` at fea1ccb, runs/ |
-| regional density after 1.2 growth | at most 0.65 | 0.63 | flow `lead1` |
-| utilization | 53% at the floorplan | 57.3% placed, core 5343 x 1066 um | flow `lead1` |
-| cell count | about 32,000 | 50,497 logic cells at synthesis, 58,715 placed | flow `lead1` |
+| placed setup slack, slow corner, 9.259 ns | no worse than -0.46 ns | -0.79 ns (TNS -1.97 ns) | flow `trial3` at fea1ccb, runs/ |
+| regional density after 1.2 growth | at most 0.65 | 0.63 | flow `trial3` |
+| utilization | 53% at the floorplan | 57.3% placed, core 5343 x 1066 um | flow `trial3` |
+| cell count | about 32,000 | 50,497 logic cells at synthesis, 58,715 placed | flow `trial3` |
 | mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 | signoff mutants |
 | insertion delay, skew, IR drop, setup and hold per domain pair | requirements 5, 6, 8 | not run: no clock tree or routing yet | |
 
