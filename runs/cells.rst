@@ -23,8 +23,10 @@ library) and counted the mapped cells, buffers included.
      - 1,304,050
 
 Run: a plain Yosys synthesis of commit a88b139 with ``read_slang -G V_TAPS=N``
-(the script was not kept, so this table is not rebuilt by make). Three taps come nearest to 32,000, so ``V_TAPS`` is 3. Even so the
-count is about 19% over the plan. Most of the excess is in the fetch lanes
+(the script was not kept, so this table is not rebuilt by make). Three taps
+come nearest to 32,000, so ``V_TAPS`` is 3. Even so the count was about 19%
+over the plan, and the pipeline stages added for timing since then took the
+flow's logic count to 50,497 (run ``trial3``, commit fea1ccb). Most of the excess is in the fetch lanes
 (row caches, tap queues and the 16-pixel extraction muxes, about 15,600 cells
 at three taps against 7,000 planned) and in the position generator (7,200
 against 4,000). The count that sign-off reads (``logic_cells`` of the flow's
