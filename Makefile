@@ -39,9 +39,9 @@ check: cases-check bench flow-ci early-ci check-floorplan-bad
 early-ci:
 	signoff run signoff/spr_slice.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
-# Own checks of the finished layout
+# Own checks of the finished layout, which is the ECO variant's
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/spr_slice/$(FLOW_VARIANT)
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SCAN_CHAINS := $(FLOW_REPORTS)/scan_chains.rpt
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad clock-report clock-report-bad \
@@ -75,15 +75,15 @@ reset-xcheck-bad:
 
 # Insertion delay, skew and clock slew at the slow and fast corners in both modes
 clock-report:
-	scripts/clock_report.sh $(FLOW_RESULTS)/6_final.odb build/clocks/report
+	scripts/clock_report.sh $(ECO_RESULTS)/6_final.odb build/clocks/report
 
 # Worst setup and hold slack of every clock domain pair, and the core utilization
 domain-slack:
-	scripts/domain_slack.sh $(FLOW_RESULTS)/6_final.odb build/clocks/slack
+	scripts/domain_slack.sh $(ECO_RESULTS)/6_final.odb build/clocks/slack
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and constraints
 handoff:
-	scripts/handoff.sh $(FLOW_RESULTS) build/handoff
+	scripts/handoff.sh $(ECO_RESULTS) build/handoff
 
 # Pin order from the placed database
 pin-list:
@@ -94,6 +94,7 @@ pin-list:
 # project's own scripts. Every step runs, and the target fails if one failed.
 signoff:
 	$(MAKE) gds
+	$(MAKE) eco
 	status=0; \
 	signoff run signoff/spr_slice.toml -j 8 --out build/signoff/full || status=1; \
 	for target in clock-report domain-slack scan-shift reset-xcheck handoff; do \

@@ -138,22 +138,28 @@ if {$mode eq "func"} {
 # rst_n and ring_rst_n are asserted asynchronously and released through a
 # synchronizer in each domain. We bound the assertion to one clk_core period
 # so that every domain enters reset in the same cycle, and drop the removal
-# check because the release is synchronized.
+# check because the release is synchronized. In shift the synchronizers are
+# bypassed and every register runs on the 40 ns test clock, so the bound is
+# that period.
+set reset_bound [expr {$mode eq "func" ? 9.259 : 40.0}]
 set_input_delay -clock clk_core 0.0 $reset_inputs
-set_max_delay 9.259 -ignore_clock_latency -from $reset_inputs
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Ring to core crossing
+# Ring crossings
 # Commands cross by a four-phase request and acknowledge through two-flop
 # synchronizers, and the held command, address and data are the qualified
 # data. They must settle within one clk_core period of the request, the
 # shortest time between a change and its use on the far side. Hold is not
-# meaningful on these paths.
+# meaningful on these paths. The divided clocks have no functional path to
+# the ring, but a scan chain can step between their registers and the ring
+# node's, and those SCD arcs stay timed in func, so they get the same bound.
 if {$mode eq "func"} {
-    set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-    set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+    set core_clocks [get_clocks {clk_core clk_half clk_quarter}]
+    set_max_delay 9.259 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
+    set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
+    set_max_delay 9.259 -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]
+    set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]
 }
 
 # Scan enable in the flow

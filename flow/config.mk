@@ -55,6 +55,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+# Wire capacitances fitted to sign-off's slow-corner extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -69,6 +71,10 @@ export PLACE_DENSITY = 0.42
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/memory_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place.tcl
+# Electrical repair keeps 20% from the slew and capacitance limits, which
+# the estimates still miss on some long nets.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_repair.tcl

@@ -36,14 +36,65 @@ cts: $(FLOW_MEMORY_LIBS)
 grt: $(FLOW_MEMORY_LIBS)
 	$(ORFS) grt
 
-route: $(FLOW_MEMORY_LIBS)
-	$(ORFS) route
+# The stages up to global route run on the configuration's NUM_CORES (4).
+# Detailed routing and the stages after it run on ROUTE_CORES, pinned so that
+# a rebuild routes the same way.
+ROUTE_CORES ?= 8
 
-final: $(FLOW_MEMORY_LIBS)
-	$(ORFS) final
+route: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+
+final: route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) final
 
 gds: final
-	$(ORFS) gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
+
+# Timing ECO on the routed database, into a variant of its own
+# The func step repairs slews, loads, setup and hold against the extracted
+# parasitics. The shift step repairs hold in shift mode, which the flow does
+# not time. The route step routes the nets that both changed and fills again.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spr_slice/$(ECO_VARIANT)
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES)
+ECO_STEP_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl \
+        ECO_SPEF_DIR=$(ECO_RESULTS)/parasitics ECO_NETS=$(ECO_RESULTS)/eco_nets.txt SPR_MEMORY_LIBS=$(FLOW_WORK)/lib
+
+.PHONY: eco
+eco: $(FLOW_MEMORY_LIBS)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cd $(FLOW_ROOT) && scripts/parasitics.sh $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/parasitics
+	$(ECO_STEP_RUN) RUN_LOG_NAME_STEM=eco_func ECO_STEP=func \
+	    ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_func.odb
+	$(ECO_STEP_RUN) RUN_LOG_NAME_STEM=eco_shift ECO_STEP=shift \
+	    ECO_IN=$(ECO_RESULTS)/eco_func.odb ECO_OUT=$(ECO_RESULTS)/eco_shift.odb
+	$(ECO_STEP_RUN) RUN_LOG_NAME_STEM=eco_route ECO_STEP=route \
+	    ECO_IN=$(ECO_RESULTS)/eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ECO_ORFS) do-6_report do-gds
+
+# Own clock trunks, tried on a copy of a placed variant
+# This tree stage is not the flow's yet: it halves the clk_core skew but
+# still misses the insertion and skew limits (runs/2026-12-24-first-full-pass.rst).
+TRUNK_VARIANT ?= $(FLOW_VARIANT)_trunk
+TRUNK_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spr_slice/$(TRUNK_VARIANT)
+TRUNK_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/spr_slice/$(TRUNK_VARIANT)
+
+.PHONY: trunk-cts
+trunk-cts: $(FLOW_MEMORY_LIBS)
+	rm -rf $(TRUNK_RESULTS) $(TRUNK_LOGS)
+	mkdir -p $(TRUNK_RESULTS) $(TRUNK_LOGS)
+	cp -p $(FLOW_RESULTS)/[123]_* $(FLOW_RESULTS)/clock_period.txt $(TRUNK_RESULTS)/
+	cp -p $(FLOW_LOGS)/[123]_* $(TRUNK_LOGS)/
+	$(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(TRUNK_VARIANT) \
+	    PRE_CTS_TCL=$(FLOW_MK_DIR)/scripts/clock_trunk.tcl POST_CTS_TCL=$(FLOW_MK_DIR)/scripts/clock_trunk_post.tcl \
+	    SPR_TRUNK_BUFFER=sg13g2_buf_16 SPR_TRUNK_SEGMENT=700 SPR_TRUNK_LEAF=170 SPR_TRUNK_LARGE_GATE=100 \
+	    SPR_TRUNK_LOCAL_DISTANCE=250 do-4_1_cts
+	cd $(FLOW_ROOT) && scripts/clock_report.sh $(TRUNK_RESULTS)/4_1_cts.odb build/clocks/trunk_cts
 
 # Timing, clocks and size of one stage at the slow and fast corners,
 # for example make stage-report STAGE=4_cts

@@ -13,7 +13,7 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
     read_liberty build/flow/lib/${master}_slow_1p08V_125C.lib
 }
 read_sdc constraints/spr_slice.sdc
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 estimate_parasitics -placement
 
 # Timing setup

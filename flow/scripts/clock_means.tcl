@@ -6,7 +6,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SPR_CONSTRAINTS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach clock {clk_core clk_half clk_quarter clk_ring} {
     puts "mean $clock [mean_clock_arrival $clock]"

@@ -3,6 +3,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The root cells are held against timing repair until here, and the tree
+# hooks insert buffers on their nets.
+unset_dont_touch [get_cells u_clock.*.u_cell]
+
 # Clock wires are estimated on Metal5, where global routing puts them.
 set_wire_rc -clock -layer Metal5
 
@@ -45,6 +49,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "clock_roots: [llength $root_cells] root cells at ([expr {$middle_x / $dbu}], [expr {$middle_y / $dbu}]) um"
 
+# Root matching cells
+# The delay cells of clk_core and clk_ring stand for the divider flop, so they
+# take a cell with about the flop's clock-to-output delay at both corners. A
+# buffer is 0.3 ns faster, and the trees could then match in only one mode.
+foreach name {u_clock.u_core_delay.u_cell u_clock.u_ring_delay.u_cell} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $::env(SPR_ROOT_DELAY_CELL)]
+}
+
 # Root buffers
 # The clock pins stand above the green memory, so the port's driver would
 # see 0.5 pF of wire to the roots and give 1.6 ns of slew. A buffer at the
@@ -57,14 +69,13 @@ foreach port {clk_core clk_ring} {
         -buffer_name ${port}_entry -net_name ${port}_entry_net
 }
 
+# Once legal, the root cells and entry buffers stay where they are. Later
+# legalization had moved bypass muxes up to 1.1 mm from their delay cells.
 detailed_placement
-
-# Root matching cells
-# The delay cells of clk_core and clk_ring stand for the divider flop, so they
-# take a cell with about the flop's clock-to-output delay at both corners. A
-# buffer is 0.3 ns faster, and the trees could then match in only one mode.
-foreach name {u_clock.u_core_delay.u_cell u_clock.u_ring_delay.u_cell} {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $::env(SPR_ROOT_DELAY_CELL)]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $root_cells $inst] >= 0 || [string match clk_*_entry* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # Tree roots
@@ -77,6 +88,15 @@ foreach {clock mux period} {clk_core u_core_mux 9.259 clk_half u_half_mux 18.518
     clk_quarter u_quarter_mux 37.036 clk_ring u_ring_mux 50.0} {
     create_clock -name $clock -period $period [get_pins u_clock.$mux.u_cell/X]
 }
+
+# div_sync sample
+# The flop that samples div_sync is timed against the mean clk_core arrival
+# like every other port register, so it leaves the root and joins the clk_core
+# tree. It only feeds the divider flops at the root, which then have the tree's
+# insertion delay less than a period to take its output.
+set sample [[$block findInst {u_clock.u_divider.sync_sample$_DFF_P_}] findITerm CLK]
+$sample disconnect
+$sample connect [[[$block findInst u_clock.u_core_mux.u_cell] findITerm X] getNet]
 
 # Memory clock pins
 # The tree builder gives macros a tree of their own, which clocks them ahead

@@ -65,6 +65,11 @@ foreach entry $::memory_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     foreach net $leaves {
+        # The root's delay chain also clocks a few registers, and a memory
+        # hung there would lead its registers by about 2 ns.
+        if {![string match *_leaf_* [$net getName]]} {
+            continue
+        }
         set dummies [dummy_loads $net]
         if {[llength $dummies] == 0 && [llength [$net getITerms]] > 8} {
             continue
@@ -90,6 +95,73 @@ foreach entry $::memory_clock_pins {
     puts [format "cts: %s/%s on %s, %.0f um from its buffer" $inst_name $pin_name [$net getName] \
         [expr {$distance / double([$block getDefUnits])}]]
 }
+estimate_parasitics -placement
+
+# Clock fanout
+# The tree builder drives small gated branches from one buffer (16 or 32
+# loads) and the kit allows 8, on clock nets too. Such a buffer is cloned
+# rather than buffered again, so the branch keeps its depth. The loads are
+# halved along the longer side of their box until each part has 8 or fewer.
+proc split_loads {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set cloned 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match *_entry_net* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= 8 || $driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        puts "cts: [$net getName] has [llength $loads] loads behind [$master getName], left as it is"
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set groups [split_loads $loads]
+    foreach group [lrange $groups 1 end] {
+        incr cloned
+        set clone [odb::dbInst_create $block $master "clock_clone_$cloned"]
+        set clone_net [odb::dbNet_create $block "clock_clone_net_$cloned"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm X] connect $clone_net
+        set x 0
+        set y 0
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+            set x [expr {$x + [lindex $load 1]}]
+            set y [expr {$y + [lindex $load 2]}]
+        }
+        $clone setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+        $clone setPlacementStatus PLACED
+    }
+}
+puts "cts: $cloned clock buffers cloned for the fanout limit"
 estimate_parasitics -placement
 
 # Tree matching
@@ -143,6 +215,7 @@ dict for {clock value} $means {
 }
 
 # Port budgets and repair on the built tree
+set_dont_touch [get_cells u_clock.*.u_cell]
 set ::clock_tree_built 1
 source $::env(SPR_CONSTRAINTS)
 estimate_parasitics -placement

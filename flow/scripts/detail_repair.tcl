@@ -1,3 +1,6 @@
+# The stage has read the kit's parasitics again by now.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Setup repair after legalization
 # Spreading the crowded regions moves cells after the first repair, so we
 # repair the paths it stretched and legalize the few new buffers in place.

@@ -3,9 +3,9 @@
 # Release the clock root cells, which global_connect would skip while held
 unset_dont_touch [get_cells u_clock.*.u_cell]
 
-# Unused memory inputs and other constants share tie cells, at most eight
-# loads to a cell (the kit's fanout limit). Loads are grouped by instance and
-# pin position so that each group lies along one stretch of a memory edge.
+# Constants share tie cells, at most eight loads to a cell (the kit's fanout
+# limit). A memory pin gets a tie cell of its own, because eight memory pins
+# on one tie cell gave 1.2 ns of slew against the memories' limit of 0.6 ns.
 proc share_tie_cells {master_name port_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -18,24 +18,29 @@ proc share_tie_cells {master_name port_name} {
         if {$net eq "NULL"} {
             continue
         }
-        set loads {}
+        set cell_loads {}
+        set groups {}
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $tie} {
                 continue
             }
-            set offset [[[$iterm getMTerm] getBBox] xMin]
-            lappend loads [list [[$iterm getInst] getName] $offset $iterm]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend groups [list $iterm]
+            } else {
+                lappend cell_loads [list [[$iterm getInst] getName] $iterm]
+            }
         }
-        set loads [lsort -index 1 -integer $loads]
-        set loads [lsort -index 0 $loads]
-        for {set first 8} {$first < [llength $loads]} {incr first 8} {
+        set cell_loads [lsort -index 0 $cell_loads]
+        for {set first 0} {$first < [llength $cell_loads]} {incr first 8} {
+            lappend groups [lmap load [lrange $cell_loads $first [expr {$first + 7}]] {lindex $load 1}]
+        }
+        foreach group [lrange $groups 1 end] {
             incr created
             set name "tie_share_${created}_[$tie getName]"
             set new_tie [odb::dbInst_create $block $master $name]
             set new_net [odb::dbNet_create $block "${name}_net"]
             [$new_tie findITerm $port_name] connect $new_net
-            foreach load [lrange $loads $first [expr {$first + 7}]] {
-                set iterm [lindex $load 2]
+            foreach iterm $group {
                 $iterm disconnect
                 $iterm connect $new_net
             }

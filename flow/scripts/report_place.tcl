@@ -14,7 +14,7 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
     read_liberty -corner fast build/flow/lib/${master}_fast_1p32V_m55C.lib
 }
 read_sdc constraints/spr_slice.sdc
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 estimate_parasitics -placement
 
 # Summary per corner and clock

@@ -19,7 +19,7 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 }
 set ::clock_tree_built [expr {![string match 3_* $stage]}]
 read_sdc constraints/spr_slice.sdc
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 if {[string match 5_1_* $stage]} {
     estimate_parasitics -global_routing
 } elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
