@@ -75,7 +75,10 @@ the div_sync path. The 300 um tree of ``be2`` met hold with 2,613 buffers.
 About 1 ns of the insertion is the root stage, and the rest is the tool's
 binary tree along the strip and the balancing of 56 clock gates, so the next
 attempt is a trunk of our own. The run had not reached detailed routing when
-this record was written.
+this record was written. It then did, and the repair at global route took
+hold to +0.034 ns with setup at +0.002 ns in the flow's session, so the tree
+stage's hold misses did not stand. The whole sign-off run that followed is in
+the record of the first full pass.
 
 Timing
 ------
