@@ -63,6 +63,23 @@ proc changed_nets {before} {
     return [dict keys $nets]
 }
 
+# Pins of every signal net
+# A removed buffer leaves its loads on the driver's net without moving any
+# cell, so the routing step also compares each net's pins with the start.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
 # Legalize only the cells that the repair added or resized
 proc place_changed {before} {
     set held {}
@@ -101,6 +118,10 @@ proc record_nets {names} {
 report_slack "$step before"
 
 if {$step eq "func"} {
+    set stream [open $::env(ECO_NETS).start w]
+    puts $stream [net_pins]
+    close $stream
+
     # Electrical, setup and hold repair
     remove_fillers
     set before [cell_state]
@@ -134,8 +155,19 @@ if {$step eq "shift"} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set stream [open $::env(ECO_NETS)]
-set names [lsort -unique [split [string trim [read $stream]] "\n"]]
+set names [split [string trim [read $stream]] "\n"]
 close $stream
+set stream [open $::env(ECO_NETS).start]
+set start [read $stream]
+close $stream
+dict for {name pins} [net_pins] {
+    if {![dict exists $start $name] || [dict get $start $name] ne $pins} {
+        lappend names $name
+    }
+}
+set names [lsort -unique $names]
+# A net that an earlier step created is unknown to the incremental route, so
+# it is made again here, with the same name and pins.
 set rerouted 0
 foreach name $names {
     set net [$block findNet $name]
@@ -145,12 +177,22 @@ foreach name $names {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
+    set iterms [$net getITerms]
+    if {![dict exists $start $name] && [llength [$net getBTerms]] == 0} {
+        set type [$net getSigType]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    } elseif {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
         $iterm disconnect
-        [$inst findITerm $pin] connect $net
+        $iterm connect $net
     }
     incr rerouted
 }
