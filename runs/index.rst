@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one flow run of the whole block at 9.259 ns. Slack is at the slow
-corner (1.08 V, 125 C) with 5% OCV and the limits' uncertainty, ideal clocks
-and estimated wires, after placement with scan flops and clock gates in. Hold
-is the worst of both corners. Overflow and DRC count come from routing, which
-no run has reached yet. Area is the placed standard-cell area.
+Each row is one flow run of the whole block at 9.259 ns, or one stage of it.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the limits'
+uncertainty. Up to placement the clocks are ideal and the wires estimated;
+later rows name their source. Hold is the worst of both corners. Rows up to
+``be2`` used the kit's wire estimate, rows from ``r2`` on the fitted one
+(flow/scripts/set_rc.tcl), which reads about 1 ns worse at placement. Area is
+the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +84,69 @@ no run has reached yet. Area is the placed standard-cell area.
      - not routed
      - not routed
      - 1.40
+   * - first routed layout (``base``), flow session at global route
+     - 5d111a7
+     - global route
+     - +0.002
+     - 0.00
+     - +0.034
+     - 0
+     - not routed
+     - not read
+   * - ``base``, sign-off of 6_final (9c31c2b)
+     - 5d111a7
+     - routed, filled, streamed
+     - -2.249
+     - -185.3
+     - -0.422 (shift)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.387
+   * - ``r2`` placement (fitted wire loads)
+     - 5d111a7
+     - detailed placement
+     - -1.354
+     - -40.2
+     - ideal clocks
+     - not routed
+     - not routed
+     - not read
+   * - ``r2`` clock tree
+     - 5d111a7
+     - clock tree
+     - -1.319
+     - -38.0
+     - +0.050
+     - not routed
+     - not routed
+     - not read
+   * - ``r2`` global route
+     - 5d111a7
+     - global route
+     - -0.940
+     - -22.6
+     - +0.050
+     - 0
+     - not routed
+     - not read
+   * - ``r2`` own trunks (make trunk-cts), global route
+     - 5d111a7
+     - global route
+     - -0.837
+     - -19.7
+     - +0.050
+     - 0
+     - not routed
+     - not read
+   * - ``r2`` after the ECO, sign-off
+     - 5d111a7
+     - routed, filled, streamed
+     - -1.543
+     - -30.39
+     - -0.427 (shift)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.444
 
 Records
 -------
@@ -94,3 +159,6 @@ Records
 - *Scan chains and the first clock tree* (2026-12-24-clock-tree.rst): the
   stitched placement, the tree's insertion delay against the 2.7 ns target,
   and what was not run.
+- *First full pass to GDS* (2026-12-24-first-full-pass.rst): the whole
+  sign-off run, the fitted wire loads, the timing ECO, the third clock tree
+  structure and what is still open.
