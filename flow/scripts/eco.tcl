@@ -426,6 +426,92 @@ proc split_nets {buffer} {
     }
 }
 
+# Weak drivers of long wires
+# Setup repair here only sizes cells, and some gates have no stronger size in
+# the kit (a221oi, nand4, nor4, o21ai). On run g3 such gates drove 28 to 92 fF
+# of wire on every failing path after the first round, 0.8 to 1.56 ns a
+# stage, and the repair left them. Each such driver on a path within
+# ECO_ISOLATE_SLACK of its limit, whose output slew exceeds ECO_ISOLATE_SLEW,
+# gets a buffer beside it that takes all its loads, so that the gate sees one
+# pin and the buffer drives the wire. They are found after the electrical
+# repair and before the setup repair, and the buffers are made in the
+# database last.
+proc has_stronger_size {cell_name} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
+        return 1
+    }
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        if {[regexp {_([0-9]+)$} [get_name $cell] -> other] && $other > $drive} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc weak_drivers {slack_limit slew_limit} {
+    set names {}
+    set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $slack_limit]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [sta::Pin_is_top_level_port $pin]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            set cell [get_property $inst ref_name]
+            set lib_cell [get_lib_cells -quiet $cell]
+            if {$lib_cell eq "" || [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+                || [has_stronger_size $cell]} {
+                continue
+            }
+            if {[get_property $pin slew_max] * 1.0 > $slew_limit} {
+                dict set names [get_full_name $inst] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+proc isolate_drivers {names buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set number 1
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set iterm } else continue
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        while {[$block findInst isolate_buffer_$number] ne "NULL" || [$block findNet isolate_net_$number] ne "NULL"} {
+            incr number
+        }
+        set buffer_inst [odb::dbInst_create $block $master isolate_buffer_$number]
+        set output_net [odb::dbNet_create $block isolate_net_$number]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            [$buffer_inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $output_net}]
+        }
+        $buffer_inst setLocation {*}[$inst getLocation]
+        $buffer_inst setPlacementStatus PLACED
+        puts "eco: $name ([[$inst getMaster] getName]) isolated by isolate_buffer_$number, [llength $loads] loads"
+    }
+}
+
 # Electrical and setup repair at the slow corner
 # Setup keeps a margin for the wire that routing gives the estimated nets.
 # It only sizes cells: new buffers put wire on nets that only an estimate
@@ -464,6 +550,8 @@ if {$mode eq "func" && $role eq "slow"} {
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     set_case_analysis 0 [get_ports scan_mode]
+    set weak [weak_drivers $::env(ECO_ISOLATE_SLACK) $::env(ECO_ISOLATE_SLEW)]
+    puts "eco: [llength $weak] weak drivers of long wires on near-failing paths"
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap \
         -skip_buffer_removal -skip_gate_cloning -verbose
 }
@@ -474,9 +562,115 @@ if {$mode eq "func" && $role eq "slow"} {
 # shift. Its buffers go on SCD inputs, which only add to func hold.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# The split goes last, since no repair may follow an edit in the session.
+# Early clock sinks
+# In shift every tree carries clk_core, and on run g3 the ring tree's far
+# branch (2.276 ns) and the earliest memory read registers (1.657 ns) stood
+# 0.619 ns apart at the slow corner against the 0.6 ns limit. Registers whose
+# early arrival lies more than ECO_SKEW_TARGET below the latest late arrival
+# are moved, per leaf net, behind one more buffer placed among them, a
+# stronger one for more than four registers so that the slow corner's clock
+# slew stays near 150 ps. The memories keep their clock, since the read path
+# binds.
+proc clock_arrivals {clock_name} {
+    set clock [sta::find_clock $clock_name]
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set edge rise
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set arc_edge [$edges next]
+            if {[$arc_edge role] eq "Reg Clk to Q"} {
+                set edge [[lindex [$arc_edge timing_arcs] 0] from_edge_name]
+                break
+            }
+        }
+        $edges finish
+        set found {}
+        foreach side {min max} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock_name} {
+                    continue
+                }
+                set time [expr {([$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
+                if {[dict exists $found $side]} {
+                    set time [::tcl::mathfunc::$side $time [dict get $found $side]]
+                }
+                dict set found $side $time
+            }
+            $paths finish
+        }
+        if {[dict size $found] == 2} {
+            lappend arrivals [list $pin [dict get $found min] [dict get $found max]]
+        }
+    }
+    return $arrivals
+}
+
+proc delay_early_sinks {clock_name target buffer strong_buffer} {
+    set arrivals [clock_arrivals $clock_name]
+    if {![llength $arrivals]} {
+        error "eco: $clock_name reaches no register"
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 2}]]
+    set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set limit [expr {$latest - $target}]
+    puts [format "eco: %s sinks %d, earliest %.3f ns, latest %.3f ns, delayed below %.3f ns" \
+        $clock_name [llength $arrivals] $earliest $latest $limit]
+    set groups {}
+    foreach entry $arrivals {
+        lassign $entry pin early late
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {$early >= $limit || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+            continue
+        }
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    set block [ord::get_db_block]
+    set number 1
+    dict for {name iterms} $groups {
+        set net [$block findNet $name]
+        set master [[ord::get_db] findMaster [expr {[llength $iterms] > 4 ? $strong_buffer : $buffer}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        while {[$block findInst clock_delay_$number] ne "NULL" || [$block findNet clock_delay_net_$number] ne "NULL"} {
+            incr number
+        }
+        set inst [odb::dbInst_create $block $master clock_delay_$number]
+        set output_net [odb::dbNet_create $block clock_delay_net_$number]
+        $output_net setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            [$inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $output_net}]
+        }
+        $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: [dict size $groups] clock delay buffers"
+}
+
+# The split, the buffers of weak drivers and the clock delays go last, since
+# no repair may follow an edit in the session.
 if {$mode eq "func" && $role eq "slow"} {
     split_nets $::env(ECO_WIRE_BUFFER)
+    isolate_drivers $weak $::env(ECO_WIRE_BUFFER)
+}
+if {$mode eq "shift" && $role eq "slow"} {
+    delay_early_sinks clk_core $::env(ECO_SKEW_TARGET) sg13g2_buf_2 sg13g2_buf_4
 }
 
 place_changed $before
