@@ -72,6 +72,15 @@ proc rising_arrival {pin clock_name} {
     return [list [dict get $found min] [dict get $found max]]
 }
 
+# Capture latency of an output port's setup (max) or hold (min) check, in ns
+proc capture_latency {port side} {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1]
+    if {![llength $ends]} {
+        error "handoff_views: no $side check at $port"
+    }
+    return [expr {[[lindex $ends 0] target_clk_delay] * 1e9}]
+}
+
 # Worst setup and hold slack at every data port, in ns
 proc write_port_slacks {file} {
     set clock_ports {}
@@ -209,8 +218,14 @@ switch $::env(HANDOFF_VIEW) {
         # Reference pins to numbers
         # A delay counted from a register's clock arrival is the same budget
         # counted from the clock's source plus that arrival, less the source
-        # latency, taking the early arrivals for -min and the late ones for
-        # -max as the timer does. An output delay subtracts the difference.
+        # latency. An input delay takes the late arrivals for -max and the
+        # early ones for -min, as the timer does. An output delay subtracts
+        # the difference, and there the timer's capture latency at the
+        # reference register lies between its early and late arrivals
+        # (1.8225 ns against 1.8056 and 1.9957 ns for pix_ready's setup in
+        # run g3), so it is read from the port's own check, and the source
+        # latency from the side that the hand-off file captures on, early for
+        # -max and late for -min.
         set raw $folder/logs/spr_slice_${mode}_$corner.raw.sdc
         write_sdc -no_timestamp $raw
         set source [open $raw]
@@ -232,8 +247,16 @@ switch $::env(HANDOFF_VIEW) {
                     dict set references $reference [list $clock {*}$arrival]
                 }
                 set side [expr {[string match "* -min *" "$middle "] ? 0 : 1}]
-                set offset [expr {[lindex [dict get $references $reference] [expr {$side + 1}]] -
-                                  [lindex [dict get $sources $clock] $side]}]
+                if {$command eq "set_input_delay"} {
+                    set offset [expr {[lindex [dict get $references $reference] [expr {$side + 1}]] -
+                                      [lindex [dict get $sources $clock] $side]}]
+                } else {
+                    if {![regexp {\[get_ports \{([^\}]+)\}\]} $rest -> port]} {
+                        error "handoff_views: no port in $line"
+                    }
+                    set offset [expr {[capture_latency [lindex $port 0] [expr {$side ? "max" : "min"}]] -
+                                      [lindex [dict get $sources $clock] [expr {1 - $side}]]}]
+                }
                 set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
                 set value [format %.4f [expr {$value + $sign * $offset}]]
                 set line "$command $value -clock \[get_clocks {$clock}\]$middle$rest"
