@@ -36,7 +36,7 @@ lint:
 # What CI runs on every landing
 # The testbench runs beside the flow, each with its own threads.
 .PHONY: check-flow
-check: cases-check check-memory-resets check-memory-resets-bad divider-equiv divider-equiv-bad
+check: cases-check check-memory-resets check-memory-resets-bad check-reset-inputs check-reset-inputs-bad divider-equiv divider-equiv-bad
 	mkdir -p build
 	$(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory check-flow; flow=$$?; \
@@ -54,16 +54,31 @@ early-ci:
 # No asynchronous reset within two register steps of a macro input
 .PHONY: check-memory-resets check-memory-resets-bad
 check-memory-resets:
-	scripts/check_memory_resets.sh --out build/checks/memory_resets
+	scripts/check_resets.sh --out build/checks/memory_resets
 
 # A run bit with an asynchronous reset ahead of a request register must fail
 check-memory-resets-bad:
 	@mkdir -p build/checks
-	@if scripts/check_memory_resets.sh --design tests/cases/memory_resets/bad.json \
+	@if scripts/check_resets.sh --design tests/cases/memory_resets/bad.json \
 	    --out build/checks/memory_resets_bad > build/checks/memory_resets_bad.txt 2>&1; then \
 	    cat build/checks/memory_resets_bad.txt; echo "check-memory-resets-bad: the asynchronous run bit passed"; exit 1; fi
 	@grep '^ASYNC run ' build/checks/memory_resets_bad.txt
 	@echo "check-memory-resets-bad: rejected as expected"
+
+# The reset inputs reach only synchronizers in func mode, which backs the
+# constraints' hold exception from rst_n and ring_rst_n
+.PHONY: check-reset-inputs check-reset-inputs-bad
+check-reset-inputs:
+	scripts/check_resets.sh --check reset_inputs --out build/checks/reset_inputs
+
+# A count cleared by rst_n itself must fail
+check-reset-inputs-bad:
+	@mkdir -p build/checks
+	@if scripts/check_resets.sh --check reset_inputs --design tests/cases/reset_inputs/bad.json \
+	    --out build/checks/reset_inputs_bad > build/checks/reset_inputs_bad.txt 2>&1; then \
+	    cat build/checks/reset_inputs_bad.txt; echo "check-reset-inputs-bad: the directly cleared count passed"; exit 1; fi
+	@grep '^DIRECT .*count' build/checks/reset_inputs_bad.txt
+	@echo "check-reset-inputs-bad: rejected as expected"
 
 # The offset divider against the counter divider it replaced, from one edge
 # after the first div_sync, with a cover that shows the check is reached

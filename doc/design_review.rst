@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan of the slice was reviewed twice against the requirements by people
-who had no part in it, working concrete cases through it step by step. The
-table keeps each fault that was shown with a failing case, the fix now in the
-specification or the design, and the test or run that covers it. Bench runs
+The plan of the slice was reviewed twice against the requirements,
+independently of its writing, by working concrete cases through it step by
+step. The table keeps each fault that was shown with a failing case, the fix
+now in the specification or the design, and the test or run for it. Bench runs
 are named by their ``+test`` argument. The status of each run is in the last
 section.
 
@@ -15,7 +15,7 @@ section.
    * - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - With a zero mesh, line 0 needs row -1 and line 1023 needs row 1280.
        Both lie inside the window range, so stale rows were read and every
        frame set the underrun bit.
@@ -176,7 +176,7 @@ that change.
    * - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - In shift the bypass muxes skipped the divider flops (0.38 to 0.40 ns
        at slow), so divided sinks of trees built shorter for func arrived
        about 0.4 ns early, 0.56 ns with OCV against 0.6 ns.
@@ -251,7 +251,7 @@ Status of the runs
 Every bench run named above passes on the RTL at 99313a6 under
 ``signoff run --only lock,design,bench``. The rows covered by sign-off
 timing, the clock report and the floorplan check were judged on the layout of
-run ``g3`` after its ECO (runs/2026-12-25-gated-clocks.rst). Hold, crossings,
+run ``g3`` after its ECO (run record *Gated divided clocks, reset tree and the second full pass*). Hold, crossings,
 clock pin slew and port skew pass there, and the floorplan check passes. Setup
 misses by 0.315 ns on the fetch lanes' miss flags, and the clock report finds
 the clk_core skew in shift at the slow corner 19 ps over 0.6 ns, on the ring

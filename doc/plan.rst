@@ -596,6 +596,16 @@ writer's word strobe to the window is the one register outside the tree that
 is cleared synchronously: it clears on the first clk_half edge after
 ``rst_n`` falls. ``make check-memory-resets`` checks the rule on the RTL.
 
+The constraints drop hold and removal checks from ``rst_n`` and ``ring_rst_n``
+and bound their assertion to one clk_core period. In func mode the two inputs
+reach only the flops of the reset synchronizers and the data input of the
+memory tree's root synchronizer, and ``make check-reset-inputs`` checks that on
+the RTL. Past those flops only the clearing edge propagates, since a flop's
+clear-to-output arc carries no release, so the dropped checks are ones that
+no release can violate. In shift the bypass muxes take both inputs to every
+register's clear. There the exception rests on the test protocol, which holds
+both resets high while ``scan_en`` is high, and no check enforces it.
+
 A reset of one domain alone:
 
 - ``rst_n`` alone stops the video path. The dividers keep the chip's phase, so

@@ -227,7 +227,7 @@ clk_core at 3.56 to 5.12 ns (mean 4.32 ns, skew 1.56 ns) at the slow corner
 in func, and 1.43 to 2.01 ns (skew 0.58 ns) at the fast corner, where every
 domain is within its limits. It counts 27 items over their limits, all at
 the slow corner. The slack of every pair of clock domains is in
-2026-12-24-domain-slack.rst. The core holds 72,102 standard cells of
+the record *Slack by clock domain pair, run r2*. The core holds 72,102 standard cells of
 1.444 mm2 beside 1.989 mm2 of memories, 60.6% of the core area, or 39.3% of
 the core free of memories.
 

@@ -28,7 +28,7 @@ RTL (commits 55996c6 to 99313a6):
 
 Flow: clock pins above the gap column west of green, memory ties shared by
 up to seven neighbouring pins, memory-input registers placed 12 and 14 rows
-behind the read-data rows, the own clock tree (runs/2026-12-25-own-clock-tree.rst),
+behind the read-data rows, the own clock tree (record *Own clock tree on the gated divided clocks*),
 removal of repair's rebuffer chains before the repair after legalization,
 and synthesis that names every flip-flop after its bit.
 
@@ -201,7 +201,7 @@ layout after the ECO ends in SIGNOFF OPEN: 27 checks pass, and only setup
 The project's scripts on the same database: floorplan check 28 of 28, scan
 shift PASS (8 chains, 11,021 flops), four-state reset check PASS, clock report
 2 items over (shift at slow), slack per domain pair written
-(runs/2026-12-25-domain-slack.rst), hand-off views written and their
+(record *Slack by clock domain pair, run g3*), hand-off views written and their
 cross-check 2 mismatches (``pix_ready`` setup and hold slack of the hand-off
 SDC 5.1 and 5.2 ps above the block's, against 5 ps).
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Asynchronous resets near the memory inputs, from the RTL
+# Reset structure checks on the flat RTL netlist
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 design=$project/design.json
 root=$project
 out=$project/build/checks/memory_resets
+check=memory_resets
 
 usage() {
-    echo "usage: $0 [--design FILE] [--root DIR] [--out DIR]" >&2
+    echo "usage: $0 [--check memory_resets|reset_inputs] [--design FILE] [--root DIR] [--out DIR]" >&2
     exit 2
 }
 
@@ -17,12 +18,18 @@ while [ $# -gt 0 ]; do
         --design) design=$2; shift 2 ;;
         --root) root=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --check) check=$2; shift 2 ;;
         *) usage ;;
     esac
 done
 
+case $check in
+    memory_resets|reset_inputs) ;;
+    *) usage ;;
+esac
+
 fail() {
-    echo "check-memory-resets: FAIL: $*" >&2
+    echo "check-${check//_/-}: FAIL: $*" >&2
     exit 1
 }
 
@@ -61,8 +68,7 @@ if ! timeout 1200 yosys -q -l "$out/yosys.log" -s "$out/read.ys" > /dev/null 2>&
     fail "yosys, see $out/yosys.log"
 fi
 
-# Walk back from the macro inputs
-python3 "$project/scripts/check_memory_resets.py" "$out/read.json" "$out/read.macros" | tee "$out/report.txt"
+python3 "$project/scripts/check_$check.py" "$out/read.json" "$out/read.macros" | tee "$out/$check.txt"
 status=${PIPESTATUS[0]}
-[ "$status" -eq 0 ] || fail "see $out/report.txt"
-echo "check-memory-resets: PASS"
+[ "$status" -eq 0 ] || fail "see $out/$check.txt"
+echo "check-${check//_/-}: PASS"
