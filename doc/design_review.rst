@@ -251,11 +251,11 @@ Status of the runs
 Every bench run named above passes on the RTL at 99313a6 under
 ``signoff run --only lock,design,bench``. The rows covered by sign-off
 timing, the clock report and the floorplan check were judged on the layout of
-run ``g3`` after its ECO (run record *Gated divided clocks, reset tree and the second full pass*). Hold, crossings,
-clock pin slew and port skew pass there, and the floorplan check passes. Setup
-misses by 0.315 ns on the fetch lanes' miss flags, and the clock report finds
-the clk_core skew in shift at the slow corner 19 ps over 0.6 ns, on the ring
-registers.
+run ``rc1``, the clean rebuild after its ECO (run record *Clean rebuild and
+sign-off, run rc1*). Setup, hold, crossings, clock pin slew and port skew pass
+there, and so do the clock report and the floorplan check. The clk_core skew
+in shift at the slow corner is 0.574 ns, met with clock delays that the ECO
+puts in front of the earliest registers.
 
 A zero-delay simulation cannot show the two asynchronous cases (a falling
 ``rst_n`` inside a macro's hold window, and a ring reset that changes a held

@@ -502,12 +502,16 @@ copied for each group of at most 64 registers within 500 um, and each copy
 drives one buffer beside it, so a gated branch has as many stages as a free
 one. The ring mux stands at the median of the ring registers and takes
 clk_core in shift one spine level above the column drivers, which makes up
-for the mux and the sparse ring tree. On the routed layout of run ``g3``
-after its ECO, with extracted parasitics, clk_core reaches its registers in
-1.657 to 2.224 ns at the slow corner (0.567 ns of skew) and in 0.787 to
-1.025 ns at the fast corner, and the divided clocks' mean arrivals are within
-14 ps of clk_core's. In shift at the slow corner the ring registers arrive
-0.619 ns after the earliest clk_core register, 19 ps over the skew limit.
+for the mux and the sparse ring tree. The ring registers spread along most
+of the strip, and the tree's far branches arrive about 0.25 ns after its near
+ones, so in shift, where clk_core takes the ring tree too, the timing ECO puts
+one more buffer in front of the earliest registers of each leaf net. On the
+routed layout of run ``rc1``, with extracted parasitics, clk_core reaches its
+registers and memories in 1.703 to 2.236 ns at the slow corner (0.533 ns of
+skew) and in 0.803 to 1.036 ns at the fast corner, and the divided clocks'
+mean arrivals are within 21 ps of clk_core's. In shift at the slow corner
+clk_core reaches every register in 1.703 to 2.277 ns (0.574 ns of skew), and
+the ring tree alone spreads 0.561 ns.
 
 Synchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~

@@ -201,31 +201,71 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.444
+   * - ``g3_eco2``, one more round with the weak-driver buffers (634bee3)
+     - 99313a6
+     - routed, filled, streamed
+     - -0.004
+     - -0.004
+     - +0.039 (shift fast)
+     - 0
+     - 0
+     - not read
+   * - ``g3_eco3``, the same with the clock delays in shift
+     - 99313a6
+     - routed, filled, streamed
+     - -0.033
+     - -0.033
+     - +0.034 (shift fast)
+     - 0
+     - 0
+     - not read
+   * - ``rc1`` clean rebuild to GDS (2d53bd5), equal to ``g3``
+     - 99313a6
+     - routed, filled, streamed
+     - -0.875
+     - -16.11
+     - -0.105 (shift fast)
+     - 0
+     - 0
+     - not read
+   * - ``rc1`` after three ECO rounds (``base_eco``, 17ca707), whole sign-off
+     - 99313a6
+     - routed, filled, streamed
+     - +0.068
+     - 0
+     - +0.040 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.448
 
 Records
 -------
 
-- *Cell count against V_TAPS* (cells.rst): why ``V_TAPS`` is 3.
-- *First placement of the full RTL* (2026-12-24-first-placement.rst): the
+- *Cell count against V_TAPS*: why ``V_TAPS`` is 3.
+- *First placement of the full RTL*: the
   worst paths and the RTL fixes that followed.
-- *Closing placed timing* (2026-12-24-placed-timing.rst): three RTL rounds,
+- *Closing placed timing*: three RTL rounds,
   lean synthesis, region spreading and setup repair, from -13.18 to -0.79 ns.
-- *Scan chains and the first clock tree* (2026-12-24-clock-tree.rst): the
+- *Scan chains and the first clock tree*: the
   stitched placement, the tree's insertion delay against the 2.7 ns target,
   and what was not run.
-- *First full pass to GDS* (2026-12-24-first-full-pass.rst): the whole
+- *First full pass to GDS*: the whole
   sign-off run, the fitted wire loads, the timing ECO, the third clock tree
   structure and what is still open.
-- *div_sync realignment in RTL simulation* (2026-12-25-div-sync.rst): the
+- *div_sync realignment in RTL simulation*: the
   testbench's ``div_sync`` run on the gated divided clocks, with the phases
   before and after each pulse and every line's first-beat latency.
-- *Own clock tree on the gated divided clocks* (2026-12-25-own-clock-tree.rst):
+- *Own clock tree on the gated divided clocks*:
   four structures at the tree stage on the placement of ``g1``.
-- *Gated divided clocks, reset tree and the second full pass*
-  (2026-12-25-gated-clocks.rst): runs ``g1`` to ``g3``, the filter path, the
+- *Gated divided clocks, reset tree and the second full pass*: runs ``g1`` to ``g3``, the filter path, the
   regional density, the clock tree of the routed layout, its ECO and sign-off.
-- *Slack by clock domain pair, run g3* (2026-12-25-domain-slack.rst): written
-  by ``make domain-slack`` from the final database.
-- *Closing the routed ECO against the extraction* (2026-12-25-eco-loop.rst):
+- *Slack by clock domain pair, run g3*: written
+  by ``make domain-slack`` from the layout of ``g3`` after its ECO.
+- *Closing the routed ECO against the extraction*:
   why the r2 ECO and sign-off disagreed, the ECO in rounds, and its figures
   per round.
+- *Clean rebuild and sign-off, run rc1*: the final database from a clean
+  checkout, the ECO's weak-driver buffers and clock delays, its three rounds,
+  sign-off and the project's scripts.
+- *Slack by clock domain pair, run rc1*: written by ``make domain-slack``
+  from the final database.

@@ -11,78 +11,94 @@ functional and a scan shift mode.
 
 ![Routed layout](runs/final.png)
 
-The design is **not signed off**. The routed, filled and streamed layout of
-run `g3` after its timing ECO (flow variant `g3_eco`) ends in SIGNOFF FAIL
-under `signoff run signoff/spr_slice.toml -D layout=g3_eco`, with every
-failing item listed in signoff/pending and below. `make signoff` from a clean
-checkout was not run to its end in this state.
+The design is **not signed off**. Its final database is run `rc1`, a rebuild
+from a clean checkout (flow variant `base`, ECO variant `base_eco`).
+The whole sign-off of it, `signoff run signoff/spr_slice.toml -D layout=base_eco`, ends in
+SIGNOFF OPEN. Every timing, electrical, physical and logic check passes,
+and the one open item is the mutant score, 25 of 30 against 26, listed in
+signoff/pending. The project's own scripts pass on the same database.
 
 ## Targets and results
 
-Figures come from run `g3` (RTL at 99313a6, flow at fa0bb4e) after its ECO:
-the whole sign-off run (runs/signoff.csv) and the project's scripts on the
-same database. Bench figures are sign-off's bench on the same RTL.
+Figures come from run `rc1` (RTL at 99313a6, flow stages up to GDS at
+2d53bd5, ECO and scripts at 17ca707): its whole sign-off with `--record`
+(runs/signoff.csv) and the project's scripts as `make signoff` ran them. Bench figures are
+sign-off's bench on the same RTL.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | line_start to last beat (`bench_line_cycles`) | at most 1100 cycles | 1041 | sign-off bench, `workload` |
 | line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 21 | sign-off bench, `workload` and `phases` |
 | throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh | bench `workload` |
-| div_sync mid-line, phases realigned, latency bounded (requirement 8) | every offset | clk_half on edge n+2, clk_quarter on n+4, first beats 20 to 23 cycles | bench `div_sync`, runs/2026-12-25-div-sync.rst |
-| slack per clock-domain pair (requirement 8) | both corners, both modes | table from the final database | `make domain-slack`, runs/2026-12-25-domain-slack.rst |
-| setup, func, slow corner | not negative | -0.315 ns, 18 endpoints, TNS -1.95 ns | `g3`, sign-off |
-| hold, both modes, every corner | not negative | +0.036 ns (shift, fast) | `g3`, sign-off |
-| insertion delay per functional clock | at most 2.7 ns | clk_core 2.224 ns latest in func, 2.276 ns in shift at slow; 1.110 ns at fast | `g3`, scripts/clock_report.sh |
-| skew in each domain and to clk_core | at most 0.6 ns | func at slow: clk_core 0.567, divided clocks within 0.494 of clk_core; shift at slow: 0.619 (ring registers); fast: 0.343 at most | `g3`, scripts/clock_report.sh |
-| clock pin slew at typical | at most 150 ps | met | `g3`, sign-off |
-| slew, load and fanout | Liberty and SDC limits | met | `g3`, sign-off |
-| DRC, LVS, antennas | clean | pass (main rules; extra rules passed on run `base`) | `g3`, sign-off |
-| IR drop per rail | at most 3% | 0.152% on VDD, 0.081% on VSS | `g3`, sign-off |
-| power | recorded | 54.3 mW on the workload at typical | `g3`, sign-off |
-| equivalence with synthesis and with the RTL | proved | pass (151 filter points on random runs in rtl) | `g3`, sign-off |
-| core utilization and regional density | 53% outline, 65% after growth | 60.6% with memories; worst region 0.54, 0.65 after growth | `g3`, scripts/check_floorplan.py |
+| div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4, first beats 20 to 23 cycles | bench `div_sync`, record *div_sync realignment in RTL simulation* |
+| slack per clock-domain pair | both corners, both modes | every pair timed, none negative | `make domain-slack`, record *Slack by clock domain pair, run rc1* |
+| setup, func, slow corner | not negative | +0.068 ns | `rc1`, sign-off |
+| hold, both modes, every corner | not negative | +0.040 ns (shift, fast) | `rc1`, sign-off |
+| insertion delay per functional clock, slow | at most 2.7 ns | 2.236 ns latest in func, 2.277 ns in shift | `rc1`, `make clock-report` |
+| insertion delay per functional clock, fast | at most 2.7 ns | 1.036 ns latest in func, 1.107 ns in shift | `rc1`, `make clock-report` |
+| clk_core skew, func, slow | at most 0.6 ns | 0.533 ns | `rc1`, `make clock-report` |
+| clk_core skew, shift, slow | at most 0.6 ns | 0.574 ns | `rc1`, `make clock-report` |
+| divided clocks against clk_core, slow | at most 0.6 ns | 0.506 ns (clk_half), 0.427 ns (clk_quarter) | `rc1`, `make clock-report` |
+| clock pin slew at typical | at most 150 ps | 75.0 ps | `rc1`, sign-off |
+| slew, load and fanout | Liberty and SDC limits | no pin over | `rc1`, sign-off |
+| DRC, LVS, antennas | clean | pass (main rules) | `rc1`, sign-off |
+| IR drop per rail | at most 3% | 0.151% on VDD, 0.081% on VSS | `rc1`, sign-off |
+| power | recorded | 54.7 mW on the workload at typical | `rc1`, sign-off |
+| equivalence with synthesis and with the RTL | proved | pass, with 151 filter compare points checked by 20,000 random cycles rather than proved | `rc1`, sign-off |
+| core utilization and regional density | 53% outline, 65% after growth | 58.1% at placement, worst region 0.54 (0.65 after growth) | `rc1`, `make check-floorplan` |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
 | mutants caught | 26 of 30 | 25 of 30 | sign-off mutants |
-| scan chains | eight, shifted through | eight chains of 11,021 flops, no mismatch | `g3`, scripts/scan_shift.sh |
-| control outputs after reset | never unknown | no unknown output | `g3`, scripts/reset_xcheck.sh |
-| cell count | about 54,000 logic cells (limit 64,000) | 54,266 at synthesis, 71,349 in the layout | `g3`, sign-off size |
+| scan chains | eight, shifted through | eight chains of 11,021 flops, no mismatch | `rc1`, `make scan-shift` |
+| control outputs after reset | never unknown | no unknown output | `rc1`, `make reset-xcheck` |
+| hand-off views | written and consistent | every port within 0.1 ps of the block's constraints, latencies within 1 ps of the clock report | `rc1`, `make handoff-check` |
+| cell count | about 54,000 logic cells (limit 64,000) | 54,266 at synthesis, 71,652 in the layout | `rc1`, sign-off size |
 
 ## What is open
 
-Every failing sign-off item and every own check that misses has a row in
-signoff/pending with its figure.
-
-- **Setup.** The layout misses setup by 0.315 ns on 18 endpoints, the fetch
-  lanes' miss flags, where a drive-1 gate drives a long routed wire. The ECO
-  sizes cells only, and its session read +0.04 ns for the same result. Three
-  ECO versions were tried (runs/2026-12-25-eco-loop.rst and
-  runs/2026-12-25-gated-clocks.rst).
-- **Clock skew in shift.** At the slow corner in shift the ring registers
-  arrive 0.619 ns after the earliest clk_core register, 19 ps over 0.6 ns. In
-  func and at the fast corner every clock meets its insertion and skew
-  limits.
-- **Mutants.** 25 of 30 are caught, one short of the bar. The five survivors
-  change no port output within the specification's limits, each with its
-  reasoning in signoff/pending.
-- **Hand-off cross-check.** The standalone SDC of the func mode at slow gives
-  `pix_ready` 5.1 and 5.2 ps more setup and hold slack than the block's
-  constraints, against the check's 5 ps, so `make handoff-check` fails on
-  those two lines.
-- **ECO routing of wide clock nets.** The first ECO try left 55 clock nets of
-  the wide rule open. The route step now routes them again whole, and the
-  final layout's extraction has no open net, but a second round with that
-  step has not been run.
-- The flow inserts about 2,100 hold buffers on scan inputs after the clock
-  tree, because with both corners in one session the divided clocks take the
-  slow corner's latency at the fast one. One corner at a time the tree has no
-  such hold miss.
+- **Mutants.** 25 of 30 drawn mutants are caught, one short of the bar. The
+  five survivors change no port output within the specification's limits,
+  each with its reasoning in signoff/pending. Mutant 29's RTL gave the same
+  port traces as the design in all twelve bench runs, and mutant 5's did at
+  the specified ring rate with either reset in each cycle of a handshake.
 - The testbench runs the ring clock at 20 ns, faster than its 50 ns, except in
-  `workload`.
-- `make signoff` from a clean checkout was not run in this state. The final
-  layout was built stage by stage from the committed scripts, with the ECO as
-  `make eco FLOW_VARIANT=g3 ECO_ROUNDS=1`.
+  `workload`. At 2 ns, in the `errors` run's back-to-back writes, a
+  minimum-length ring reset is shorter than the core's handshake, and the
+  design then reports a wrong last-finished address. The bench does not check
+  that case, which lies outside the specification.
+- The flow inserts about 2,100 hold buffers on scan inputs after the clock
+  tree (run `g3`, reproduced by `rc1`), because with both corners in one
+  session the divided clocks take the slow corner's latency at the fast one.
+  One corner at a time the tree has no such hold miss.
+- The ring tree spreads 0.561 ns in shift at the slow corner. The clk_core
+  skew in shift is met by clock delays that the ECO adds in front of the
+  earliest registers, not by the tree builder.
+- In shift, the constraints' hold exception from `rst_n` and `ring_rst_n`
+  rests on the test protocol, which holds both resets high while `scan_en` is
+  high. No check enforces it. In func mode `make check-reset-inputs` shows
+  that the two inputs reach only reset synchronizers.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded
   from coverage with its reason.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and scripts at commit 181274f. Run `rc1` was
+built from the same RTL, flow and scripts, with the stages up to GDS at
+2d53bd5 and the rest at 17ca707. The commits between them and 181274f add a
+CI check, documents and signoff/pending changes only, and later commits add
+records and documents. `spr_slice` is the subpixel rendering slice described
+above, handed over as GDS with the memories merged, a LEF
+abstract, Liberty models per mode and corner with the clock latencies as
+built, the netlist, SPEF at each corner, standalone SDC files per mode and
+corner, and the pin order (`make handoff`, doc/integration.rst).
+
+Its sign-off verdict is SIGNOFF OPEN. The layout meets every timing,
+electrical, physical and logic check in both modes at every corner, and the
+mutant score (25 of 30 against 26) is open. `signoff run --release` was
+therefore not run. The build from a clean checkout is recorded in
+*Clean rebuild and sign-off, run rc1* under runs/. It ran as `make gds` at
+2d53bd5 and `make signoff` at 17ca707 in the same clone, and the whole
+sign-off was repeated on the same database once the rows that `rc1` meets had
+left signoff/pending.
 
 ## Layout of the repository
 
@@ -106,8 +122,8 @@ the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
 ## Full rebuild
 
-`make signoff` builds the layout from a clean checkout to GDS (about 1.5
-hours on 8 threads), runs the ECO rounds (`make eco`), the whole `signoff` run
+`make signoff` builds the layout from a clean checkout to GDS (67 minutes on
+8 threads for `rc1`), runs the ECO rounds (`make eco`, 51 minutes), the whole `signoff` run
 and the project's own scripts (floorplan check, clock report, slack per domain
 pair, scan shift, reset check, hand-off views and their cross-check), and fails
 if any of them fails. A flow variant other than `base` is chosen with
@@ -120,7 +136,7 @@ make check
 ```
 
 This regenerates the test cases and compares them with the committed ones,
-runs the memory reset check and the divider proof with their bad cases, runs
+runs the two reset checks and the divider proof with their bad cases, runs
 `signoff` on the lock, design, testbench, coverage and mutants beside the
 flow, takes the flow through global placement with its constraint, macro and
 supply checks on a legalized copy, runs `signoff --early` on the global
