@@ -1,10 +1,12 @@
 Tucuman-SPR slice: interface
 ============================
 
-This is what the slice shows at its ports and registers. The arithmetic that
-gives each output value, the window rule and the clock rules are in
-*Tucuman-SPR slice: specification*, and are referred to by their section
-names.
+The slice takes four pixels per clk_half beat with a valid and ready
+handshake, gives four subpixels per clk_quarter beat with no backpressure,
+and is configured and read over a byte ring on clk_ring. Its ports and
+registers are given here. The arithmetic behind each output value, the window
+rule and the clock rules are in *Tucuman-SPR slice: specification*, cited by
+section.
 
 Ports
 -----

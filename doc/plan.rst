@@ -21,8 +21,7 @@ limit of 64,000 is a ceiling of twice the first estimate, and sign-off holds
 the synthesized netlist to 1.5 times it.
 
 Ports, the ring, the registers and the outcome of every conflict are in
-*Tucuman-SPR slice: interface*. This document gives the arithmetic, the timing
-rules, the clocking, the resets and the floorplan.
+*Tucuman-SPR slice: interface*.
 
 Data flow
 ---------
