@@ -1,18 +1,48 @@
 Integration notes
 =================
 
-These notes are for the chip team that places two slices between the video
-receiver and the column-data block. The slice's behaviour is given in
-*Tucuman-SPR slice: specification* and its ports in *Tucuman-SPR slice:
-interface*. The figures come from run ``g3`` (RTL of commit 99313a6) after its
-timing ECO (flow variant ``g3_eco``), which is the final database. Its last
-step routes every clock net of the wide rule again as a whole. Clock figures
-are from the clock report of that database, latencies from its hand-off
-models, and power, IR drop, DRC and LVS from the whole sign-off of
-``g3_eco``. That sign-off is open on two checks. Setup in func at the slow
-corner misses by 0.315 ns on 18 internal endpoints (the fetch lanes' miss
-flags), and the mutant score is 83.3% against the specification's 85%. The
-other checks pass or do not apply.
+The SPR slice resamples the rendered frame to the subpixel positions of half
+the panel's columns. Two slices are placed side by side between the video
+receiver to the north and the column-data block to the south. Each slice
+takes four RGB888 pixels per clk_half beat from the receiver (``pix_data``,
+with ``pix_valid`` and ``pix_ready``). Every line is sent to both slices,
+and each keeps its 704 columns, which are its half of the frame and 32
+columns of margin on each side. It gives the column-data block four 10-bit
+subpixels per clk_quarter beat (``out_data``, with ``out_valid`` and
+``out_line``) without backpressure, which makes 1,024 subpixels in each line
+period of 1,100 clk_core cycles. The host loads and reads the registers and
+memories over an 8-bit ring on clk_ring that passes through both slices in
+turn. The behaviour is given in *Tucuman-SPR slice: specification* and the
+ports in *Tucuman-SPR slice: interface*.
+
+The figures below come from run ``rc1``, the final database, unless another
+run is named. Run ``rc1`` rebuilt the block from an empty build folder (flow
+variant ``base``, flow stages up to GDS at commit 2d53bd5) and reproduced the
+placement and routing of run ``g3`` exactly, with the same HPWL, 8,915,700 um
+of wire and 620,053 vias. ``make signoff`` at commit 17ca707 then ran the
+timing ECO on it (flow variant ``base_eco``). Clock figures are from the
+clock report of the ECO database, latencies from its hand-off models, and
+power, IR drop, DRC and LVS from its whole sign-off.
+
+The ECO repaired in two rounds and met every timing figure at the third
+round's measurement. It puts a buffer after weak gates that drive long wires
+on near-failing paths (158 buffers in ``rc1``), which closes setup in func at
+the slow corner. It also delays the earliest clock sinks in shift, as
+described under Clocks. Each round ends by routing every clock net of the
+wide rule again as a whole.
+
+The whole sign-off of ``rc1`` ends in SIGNOFF OPEN, so the block is not
+signed off. Every check passes or does not apply except the mutant score,
+which is 83.3% (25 of 30 mutants caught) against the specification's 85%.
+Setup and hold are met in both modes at every corner. The worst setup slack
+is +0.068 ns in func at the slow corner and the worst hold slack +0.040 ns in
+shift at the fast corner. That verdict is from a second run of the whole
+sign-off on the same database, made with the stale pending rows removed. The
+run inside ``make signoff`` ended in SIGNOFF FAIL on the pending setup row of
+``g3``, under which nothing fails any more, and on its record check against
+the figures recorded for ``g3``. The project's own checks in ``make
+signoff`` (floorplan, clock report, domain slack, scan shift, reset X check,
+hand-off and hand-off check) all pass on ``rc1``.
 
 Placement and pins
 ------------------
@@ -31,7 +61,7 @@ above the gap column between the red and green memories, so that each entry
 buffer is placed within a few microns of its pin rather than 420 um below a
 memory.
 
-.. list-table:: Pin order, west to east on the north and south edges, south to north on the west and east edges (g3)
+.. list-table:: Pin order, west to east on the north and south edges, south to north on the west and east edges (rc1)
    :header-rows: 1
 
    * - edge
@@ -76,11 +106,12 @@ memory.
 
 The full list is doc/pins.csv, one row for each pin with its edge, its place
 in the walk along that edge, its direction, layer and centre. ``make
-pin-list`` writes it from the placed database of ``g3`` with
-scripts/write_pin_list.tcl, and it must not be edited by hand. The pin list
-that ``make handoff`` writes from the routed database is the same row for
-row, and ``make handoff-check`` finds all 181 signal pins and both supplies
-of the list in the LEF and the netlist.
+pin-list`` writes it from the placed database with
+scripts/write_pin_list.tcl, and it must not be edited by hand. The committed
+list was written from the placed database of ``g3``, whose pins ``rc1``
+reproduced. The pin list that ``make handoff`` writes from the routed
+database of ``rc1`` is the same row for row, and ``make handoff-check`` finds
+all 181 signal pins and both supplies of the list in the LEF and the netlist.
 
 Keep-outs and routing layers
 ----------------------------
@@ -92,8 +123,8 @@ and TopMetal2 is left free for the chip's supply grid and long routes. The
 LEF abstract obstructs the shapes that the block draws on each layer, merged
 into rectangles, and leaves gaps between them. A chip router that reads the
 abstract should therefore be given a routing blockage on Metal1 to TopMetal1
-over the outline. In ``g3`` the block draws 27.3 mm of TopMetal1 signal wire
-(597 segments in the hand-off GDS) and nothing on TopMetal2.
+over the outline. In ``rc1`` the block draws 28.1 mm of TopMetal1 signal wire
+(601 segments in the hand-off GDS) and nothing on TopMetal2.
 
 The 40 um halos around the memories are inside the block and need nothing
 from the chip. The core sits 10 um inside the die edge and only the pins
@@ -104,7 +135,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supply pins. They are the TopMetal1
 straps of its grid, 2.2 um wide, running north to south at a pitch of 75.6 um
-for each net, with VDD and VSS alternating 37.8 um apart. The ``g3`` abstract
+for each net, with VDD and VSS alternating 37.8 um apart. The ``rc1`` abstract
 has 70 VDD and 71 VSS straps, each from about y = 11 um to y = 1074 um. The
 chip's TopMetal2 grid should cross every strap with vias over its full height.
 Below the straps, Metal1 rails feed the cells and Metal5 straps cross the
@@ -113,23 +144,23 @@ memories' Metal4 supply pins.
 Static IR drop must stay within 3% on each rail, counted from the supply pad
 to the cell. Because the drops of the chip grid and of the block add, we ask
 the chip to reserve 0.5% of each rail for the block, which leaves 2.5% for the
-path from the pads to the TopMetal1 straps. The sign-off of ``g3_eco``
+path from the pads to the TopMetal1 straps. The whole sign-off of ``rc1``
 gives the drop inside the block with the straps held at the supply, and the
 power on its workload run in func at the typical corner:
 
-.. list-table:: Supply figures of g3_eco
+.. list-table:: Supply figures of rc1
    :header-rows: 1
 
    * - figure
      - value
    * - static drop on ``VDD``
-     - 1.82 mV (0.152%)
+     - 1.81 mV (0.151%)
    * - static drop on ``VSS``
      - 0.98 mV (0.081%)
    * - total power
-     - 54.3 mW (about 45 mA at 1.2 V)
+     - 54.7 mW (about 46 mA at 1.2 V)
    * - clock network
-     - 21.7 mW
+     - 22.1 mW
    * - leakage
      - 0.025 mW
 
@@ -169,7 +200,7 @@ driver outside it and no on-chip variation. The input registers of every
 memory launch on the falling edge, so clk_core has a second pair of arcs from
 the falling edge of the pin.
 
-.. list-table:: Insertion delay in the models of g3, ns
+.. list-table:: Insertion delay in the models of rc1, ns
    :header-rows: 1
 
    * - clock and edge
@@ -180,39 +211,39 @@ the falling edge of the pin.
      - fast, earliest
      - fast, latest
    * - ``clk_core``, rising
-     - 1.660
-     - 2.034
-     - 1.112
-     - 1.345
-     - 0.797
-     - 0.944
+     - 1.709
+     - 2.045
+     - 1.141
+     - 1.356
+     - 0.814
+     - 0.956
    * - ``clk_core``, falling
-     - 1.620
-     - 1.958
-     - 1.098
-     - 1.305
-     - 0.784
-     - 0.922
+     - 1.662
+     - 1.970
+     - 1.127
+     - 1.317
+     - 0.801
+     - 0.933
    * - ``clk_ring``, rising
-     - 1.383
-     - 1.780
-     - 0.883
+     - 1.420
+     - 1.781
+     - 0.899
      - 1.197
-     - 0.602
-     - 0.851
+     - 0.606
+     - 0.848
    * - ``clk_core`` in shift, rising
-     - 1.660
+     - 1.709
      - 2.084
-     - 1.100
+     - 1.116
      - 1.417
-     - 0.776
-     - 1.026
+     - 0.780
+     - 1.023
    * - ``clk_core`` in shift, falling
-     - 1.620
-     - 2.060
-     - 1.080
+     - 1.643
+     - 2.061
+     - 1.087
      - 1.414
-     - 0.758
+     - 0.762
      - 1.022
 
 The first three rows are from the func models. In shift the ring registers
@@ -222,7 +253,7 @@ registers, so the shift models reach further on clk_core than the func models.
 The clock report (scripts/clock_report.sh) measures the same trees with the
 SDC's port driver and 5% on-chip variation:
 
-.. list-table:: Clock report of g3, func mode unless noted, ns
+.. list-table:: Clock report of rc1, func mode unless noted, ns
    :header-rows: 1
 
    * - clock
@@ -231,70 +262,74 @@ SDC's port driver and 5% on-chip variation:
      - fast, earliest to latest
      - fast, skew
    * - ``clk_core``
-     - 1.657 to 2.224
-     - 0.567
-     - 0.787 to 1.025
-     - 0.238
+     - 1.703 to 2.236
+     - 0.533
+     - 0.803 to 1.036
+     - 0.233
    * - ``clk_half``
-     - 1.730 to 2.078
-     - 0.348
-     - 0.808 to 0.982
-     - 0.174
+     - 1.730 to 2.069
+     - 0.340
+     - 0.808 to 0.975
+     - 0.167
    * - ``clk_quarter``
-     - 1.808 to 2.077
-     - 0.269
-     - 0.842 to 0.957
+     - 1.809 to 2.077
+     - 0.268
+     - 0.843 to 0.958
      - 0.115
    * - ``clk_ring``
-     - 1.393 to 1.957
-     - 0.564
-     - 0.602 to 0.927
-     - 0.325
+     - 1.429 to 1.958
+     - 0.529
+     - 0.606 to 0.923
+     - 0.318
    * - ``clk_core`` in shift, ring registers included
-     - 1.657 to 2.276
-     - 0.619
-     - 0.767 to 1.110
-     - 0.343
+     - 1.703 to 2.277
+     - 0.574
+     - 0.771 to 1.107
+     - 0.336
    * - ``clk_core`` to ``clk_half``, worst spread
      -
-     - 0.494
+     - 0.506
      -
-     - 0.217
+     - 0.229
    * - ``clk_core`` to ``clk_quarter``, worst spread
      -
-     - 0.420
+     - 0.427
      -
-     - 0.182
+     - 0.194
    * - core tree to ring tree in shift, worst spread
      -
-     - 0.619
+     - 0.574
      -
-     - 0.324
+     - 0.304
 
 Every clock meets the specification's insertion target of 2.7 ns in both
-modes at both corners, and the latest register is reached at 2.276 ns. The
-skew limit of 0.6 ns is met in func at both corners and in shift at the fast
-corner. Shift mode at the slow corner misses it by 19 ps on the ring
-registers. With ``scan_mode`` at 1 the latest ring register
-(``u_ring.command_data[36]``) is reached at 2.276 ns and the earliest clk_core
-register (``u_window.u_ram_red_even.read_data[8]``) at 1.657 ns, which gives
-0.619 ns both as the skew of clk_core and as the spread between the core tree
-and the ring tree. These are the only two items the report lists over a limit.
-The ring tree is centred on the core tree in shift (its mean is 0.007 ns
-later), and the miss comes from the ring tree's own spread of 0.595 ns. The
-sign-off of ``g3_eco`` meets setup and hold in shift at every corner (the
-worst hold slack is 0.036 ns, at the fast corner), so the miss stands against
-the skew limit only.
+modes at both corners, and the latest register is reached at 2.277 ns. The
+skew limit of 0.6 ns is met in both modes at both corners, and the report
+lists no item over a limit. The closest case is clk_core in shift at the slow
+corner. With ``scan_mode`` at 1 the ring registers join clk_core through the
+ring mux, and the latest of them (``u_ring.command_data[36]``) is reached at
+2.277 ns while the clock pin of the mesh memory
+(``u_position.u_mesh_ram.u_macro``) is reached at 1.703 ns, which gives
+0.574 ns both as the skew of clk_core and as the spread between the core tree
+and the ring tree.
 
-The worst slew on the 20,566 pins of the trees is 0.458 ns, at the slow corner
+Run ``g3`` missed that limit in shift at the slow corner, at 0.619 ns. The ECO
+now measures the clk_core arrivals in shift at the slow corner, and every
+register reached more than 0.56 ns before the latest one is moved behind one
+more buffer, placed among the early registers of its leaf net. The memories
+keep their clock, because their read path limits setup. In ``rc1`` the ECO
+placed 137 of these buffers. They are in the tree in func as well, where the
+earliest clk_core arrival is now also the mesh memory's 1.703 ns.
+
+The worst slew on the 20,840 pins of the trees is 0.459 ns, at the slow corner
 on the input of the tree buffer ``clock_tree_1809``, and 22 pins are above
 0.150 ns. The SDC sets no clock-path slew limit.
 
 The report and the models agree once the derate and the driver are added. At
-the slow corner the report gives 2.224 ns for the latest clk_core register.
-The model's 2.034 ns derated by 5% is 2.135 ns, and the ``sg13g2_buf_2``
-driver at the pin adds 0.089 ns, which gives 2.224 ns. ``make handoff-check``
-holds every model latency to the report in this way, within 50 ps. In ``g3``
+the slow corner the report gives 2.236 ns for the latest clk_core register.
+The model's 2.045 ns derated by 5% is 2.147 ns, and the ``sg13g2_buf_2``
+driver at the pin adds 0.089 ns, which gives 2.236 ns. ``make handoff-check``
+holds every model latency to the report in this way, within 50 ps. In ``rc1``
 every latency it compares is within 1 ps, and each is taken from the
 rising-edge arc.
 
@@ -314,10 +349,10 @@ the chip gives at most one pulse in any 1,100 clk_core cycles.
 At the boundary, a port on a divided clock is timed against that clock's
 rising edge, which is a clk_core rising edge seen at the mean arrival of the
 divided clock's registers. Because the gates sit on the clk_core tree, that
-arrival is close to clk_core's own. In the ``g3`` clock report the mean
-arrival of clk_half is 0.014 ns earlier than clk_core's and that of
-clk_quarter 0.014 ns later at the slow corner. At the fast corner clk_half is
-0.007 ns earlier and clk_quarter arrives with clk_core.
+arrival is close to clk_core's. In the ``rc1`` clock report the mean
+arrival of clk_half is 0.021 ns earlier than clk_core's and that of
+clk_quarter 0.006 ns later at the slow corner. At the fast corner clk_half is
+0.013 ns earlier and clk_quarter 0.005 ns earlier.
 
 Resets
 ------
@@ -419,40 +454,27 @@ The block's constraints count each budget from a reference register whose
 clock arrival is nearest the mean. The hand-off SDC gives the same budget as
 a number from the clock's source, which is the ideal edge for clk_core and
 clk_ring, and for clk_half and clk_quarter the outputs of their gate copies,
-where they are defined. It takes the register's early arrival for ``-min``
-and its late arrival for ``-max``, as the timer does, so each corner has its
-own file. At the slow corner in ``g3`` the clk_core reference register is
-reached at 1.8186 ns early and 2.0100 ns late, so ``div_sync`` has input
-delays of 1.8186 and 6.2100 ns. The clk_half reference register is reached
-0.2078 ns early and 0.2297 ns late after its gate copy. ``make handoff`` reads
-each resolved SDC back in a session of its own, and ``make handoff-check``
-holds every port's setup and hold slack to the one the block's constraints
-give, within 5 ps.
+where they are defined. An input delay adds the register's early arrival for
+``-min`` and its late arrival for ``-max``, as the timer does. An output
+delay subtracts the capture latency that the timer uses at the reference
+register, which lies between the early and late arrivals, so the hand-off
+script reads it from the port's own setup or hold check. Because the
+arrivals differ by corner, each corner has its own file.
 
-In ``g3`` the func files agree within 4.0 ps at the typical corner and 2.4 ps
-at the fast corner, both at ``pix_ready``, and the shift files within 0.1 ps.
-At the slow corner the func file misses the tolerance at ``pix_ready`` by up
-to 0.2 ps, and the check fails there.
+At the slow corner of ``rc1`` the clk_core reference register is reached at
+1.8260 ns early and 2.0182 ns late, so ``div_sync`` has input delays of
+1.8260 and 6.2182 ns. The clk_half reference register is reached 0.2082 ns
+early and 0.2302 ns late after its gate copy, and the capture latency of the
+setup check at ``pix_ready`` turns its 7.4 ns budget into an output delay of
+7.1761 ns.
 
-.. list-table:: pix_ready slack in func at the slow corner (g3), ns
-   :header-rows: 1
-
-   * - check
-     - hand-off SDC
-     - block's constraints
-     - difference
-   * - setup
-     - 7.5482
-     - 7.5431
-     - 0.0051
-   * - hold
-     - 2.4925
-     - 2.4873
-     - 0.0052
-
-The hand-off SDC is the more optimistic in both checks, so a chip that times
-``pix_ready`` with it at the slow corner sees about 5 ps more slack than the
-block's own constraints give.
+``make handoff`` reads each resolved SDC back in a session of its own, and
+``make handoff-check`` holds every port's setup and hold slack to the one the
+block's constraints give, within 5 ps. In ``rc1`` every port agrees within
+0.1 ps in both modes at every corner. At ``pix_ready`` in func at the slow
+corner, for example, both give 7.5467 ns of setup slack, and the hold slack
+is 2.4819 ns with the hand-off SDC against 2.4820 ns with the block's
+constraints.
 
 Start-up
 --------
@@ -500,10 +522,10 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into build/handoff,
 and ``make handoff-check`` compares them with each other and with the clock
-report of the same database. For ``g3`` both ran on the ECO database. The
-check finds the pins and the clock latencies in agreement and ends with
-``check_handoff: 2 mismatches``, which are the two ``pix_ready`` slacks
-described under Port budgets.
+report of the same database. For ``rc1`` both ran in ``make signoff`` on the
+ECO database. The check finds the pins, the port slacks and the clock
+latencies in agreement and ends with ``check_handoff: pins, constraints and
+clock latencies agree``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -536,12 +558,12 @@ registers and their arrivals in its first lines.
 The kit's GDS files of the two memory types define 18 cells of the same name
 differently, and the flow's merge keeps both definitions in one cell, so their
 shapes overlap. ``make handoff`` checks that every memory cell holds exactly
-its kit definitions. In ``g3`` all 205 cells of the two memory types are as in
-the kit, 18 of them combined from unlike definitions. Sign-off's LVS and DRC
-of ``g3_eco`` pass with these cells. LVS compares 236,850 instances, 71,313
-nets and 183 ports and finds no open or short, and DRC runs 590 KLayout rules
-of the kit with no violation. Both treat the memories as black boxes, and DRC
-ran neither the kit's extra rules nor the density check.
+its kit definitions. In ``rc1`` all 205 cells of the two memory types are as
+in the kit, 18 of them combined from unlike definitions. LVS and DRC in the
+whole sign-off of ``rc1`` pass with these cells. LVS compares 236,972
+instances, 71,620 nets and 183 ports and finds no open or short, and DRC runs
+590 KLayout rules of the kit with no violation. Both treat the memories as
+black boxes, and DRC ran neither the kit's extra rules nor the density check.
 
 A chip that places other memories of the kit will meet the same cell names,
 so its merge must keep the slice's cells as delivered rather than replace
@@ -561,11 +583,11 @@ no on-chip variation and no driver outside the pin, so the chip applies its
 own derates and sees its own driver.
 
 Use the model of the mode being analysed. The func model has no arcs on the
-ports of clk_half and clk_quarter (``pix_data``, ``pix_valid``,
-``pix_ready``, ``out_data``, ``out_valid``, ``out_line``), because the timer
-writes arcs only against clocks that enter at a pin, and the divided clocks
-are made inside the block. The same holds for ``scan_out[2]``, which in ``g3``
-is driven by a clk_quarter register of the packer. In func those ports are held
-to their budgets in the block's sign-off, and the chip times its side against
-the same budgets. The shift model times every port against clk_core.
-``scan_mode`` and ``scan_en`` are constant in each mode and have no arcs.
+ports of clk_half and clk_quarter (``pix_data``, ``pix_valid``, ``pix_ready``,
+``out_data``, ``out_valid``, ``out_line``), because the timer writes arcs only
+against clocks that enter at a pin, and the divided clocks are made inside the
+block. The same holds for ``scan_out[2]``, which in ``rc1`` is driven by a
+clk_quarter register of the packer. In func those ports are held to their
+budgets in the block's sign-off, and the chip times its side against the same
+budgets. The shift model times every port against clk_core. ``scan_mode`` and
+``scan_en`` are constant in each mode and have no arcs.
