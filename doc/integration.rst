@@ -108,8 +108,7 @@ The full list is doc/pins.csv, one row for each pin with its edge, its place
 in the walk along that edge, its direction, layer and centre. ``make
 pin-list`` writes it from the placed database with
 scripts/write_pin_list.tcl, and it must not be edited by hand. The committed
-list was written from the placed database of ``g3``, whose pins ``rc1``
-reproduced. The pin list that ``make handoff`` writes from the routed
+list was written from the placed database of ``rc1``. The pin list that ``make handoff`` writes from the routed
 database of ``rc1`` is the same row for row, and ``make handoff-check`` finds
 all 181 signal pins and both supplies of the list in the LEF and the netlist.
 
