@@ -50,12 +50,9 @@ final: route
 gds: final
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
 
-# Timing ECO on the routed database, in rounds, into a variant of its own
-# A round extracts its input as sign-off does and measures both modes at
-# every corner. If anything misses, it repairs one mode at one corner in each
-# session against that extraction, routes the changed nets again and fills.
-# The loop stops once the extraction of a routed result meets, or after
-# ECO_ROUNDS rounds, and the last result becomes the variant's 6_final.
+# Timing ECO in rounds
+# The last round's result becomes the ECO variant's 6_final whether it meets
+# or not, and the target then fails.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spr_slice/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/spr_slice/$(ECO_VARIANT)

@@ -216,16 +216,10 @@ switch $::env(HANDOFF_VIEW) {
         }
 
         # Reference pins to numbers
-        # A delay counted from a register's clock arrival is the same budget
-        # counted from the clock's source plus that arrival, less the source
-        # latency. An input delay takes the late arrivals for -max and the
-        # early ones for -min, as the timer does. An output delay subtracts
-        # the difference, and there the timer's capture latency at the
-        # reference register lies between its early and late arrivals
-        # (1.8225 ns against 1.8056 and 1.9957 ns for pix_ready's setup in
-        # run g3), so it is read from the port's own check, and the source
-        # latency from the side that the hand-off file captures on, early for
-        # -max and late for -min.
+        # An input budget moves by the reference register's late arrival for
+        # -max and its early one for -min, less the source's. For an output
+        # budget the timer captures at a latency between the two, so that
+        # latency is read from the port's own check.
         set raw $folder/logs/spr_slice_${mode}_$corner.raw.sdc
         write_sdc -no_timestamp $raw
         set source [open $raw]

@@ -1,9 +1,4 @@
-# Pin order of spr_slice for chip integration
-#
-# openroad -no_splash -exit scripts/write_pin_list.tcl with PIN_LIST_ODB and
-# PIN_LIST_OUT set, or sourced in a session that has read PIN_LIST_ODB. Every
-# edge is listed in the order a walk round the block meets it: north and south
-# west to east, west and east south to north.
+# Pin order of spr_slice, each edge in the order a walk round the block meets it
 
 if {[[ord::get_db] getChip] eq "NULL"} {
     read_db $::env(PIN_LIST_ODB)

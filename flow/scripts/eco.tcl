@@ -1,7 +1,4 @@
-# Timing ECO on the routed database, one round step per session
-# ECO_STEP measure: timing and electrical figures of one mode and corner
-# ECO_STEP repair: repair of one mode at one corner against the extraction
-# ECO_STEP route: routing of every net that the round's repairs changed, and fill
+# Timing ECO on the routed database, one step of a round per session
 
 set step $::env(ECO_STEP)
 set project [file normalize [file join [file dirname [info script]] ../..]]

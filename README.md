@@ -85,7 +85,8 @@ Release 1.0 is the design, flow and scripts at commit 181274f. Run `rc1` was
 built from the same RTL, flow and scripts, with the stages up to GDS at
 2d53bd5 and the rest at 17ca707. The commits between them and 181274f add a
 CI check, documents and signoff/pending changes only, and later commits add
-records, documents and the reasons in signoff/pending. `spr_slice` is the subpixel rendering slice described
+records, documents, the reasons in signoff/pending and shorter comments in
+four scripts, which `make handoff` on `rc1` shows to write the same views. `spr_slice` is the subpixel rendering slice described
 above, handed over as GDS with the memories merged, a LEF
 abstract, Liberty models per mode and corner with the clock latencies as
 built, the netlist, SPEF at each corner, standalone SDC files per mode and
