@@ -81,25 +81,26 @@ sign-off's bench on the same RTL.
 
 ## Release 1.0
 
-Release 1.0 is the design, flow and scripts at commit 181274f. Run `rc1` was
-built from the same RTL, flow and scripts, with the stages up to GDS at
-2d53bd5 and the rest at 17ca707. The commits between them and 181274f add a
-CI check, documents and signoff/pending changes only, and later commits add
-records, documents, the reasons in signoff/pending and shorter comments in
-four scripts, which `make handoff` on `rc1` shows to write the same views. `spr_slice` is the subpixel rendering slice described
-above, handed over as GDS with the memories merged, a LEF
-abstract, Liberty models per mode and corner with the clock latencies as
-built, the netlist, SPEF at each corner, standalone SDC files per mode and
-corner, and the pin order (`make handoff`, doc/integration.rst).
+Release 1.0 of `spr_slice` is the slice described above, handed over as GDS
+with the memories merged, a LEF abstract, Liberty models for each mode and
+corner with the clock latencies as built, the netlist, SPEF at each corner,
+standalone SDC files for each mode and corner, and the pin order
+(`make handoff`, doc/integration.rst).
 
-Its sign-off verdict is SIGNOFF OPEN. The layout meets every timing,
-electrical, physical and logic check in both modes at every corner, and the
-mutant score (25 of 30 against 26) is open. `signoff run --release` was
-therefore not run. The build from a clean checkout is recorded in
-*Clean rebuild and sign-off, run rc1* under runs/. It ran as `make gds` at
-2d53bd5 and `make signoff` at 17ca707 in the same clone, and the whole
-sign-off was repeated on the same database once the rows that `rc1` meets had
-left signoff/pending.
+Its sign-off verdict is SIGNOFF OPEN, so the block is not signed off. The
+layout of run `rc1` meets every timing, electrical, physical and logic check
+in both modes at every corner (setup +0.068 ns, hold +0.040 ns, clk_core skew
+0.574 ns in shift), and the project's scripts pass on it. The mutant score,
+25 of 30 against 26, is open with its reasons in signoff/pending, and
+`signoff run --release` was therefore not run.
+
+The release commit is 1ee2d79. Its RTL and flow up to GDS are those of
+2d53bd5, from which a clean clone built the layout of `rc1` with `make gds`.
+Its ECO and hand-off scripts are those of 17ca707, under which the same clone
+ran `make signoff`, apart from comments, and its signoff/pending is that of
+181274f, under which the whole sign-off was repeated on the same database,
+apart from the wording of the mutant row's reasons. The run is recorded in
+*Clean rebuild and sign-off, run rc1* under runs/.
 
 ## Layout of the repository
 
