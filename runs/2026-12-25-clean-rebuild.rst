@@ -43,10 +43,10 @@ through a gate with no stronger size in the kit driving a long wire::
      1   92.3012    1.8389    1.5580    9.7829 ^ _79250_/Y (sg13g2_a221oi_1)
      1   72.3797    1.3137    1.2201    9.8653 v _72871_/Y (sg13g2_nand4_1)
 
-Its repair log also shows why the session read +0.037 ns. The setup
-iterations ended at -0.343 ns, and only the final re-estimate of the changed
-nets reported +0.037 ns. The extraction of the routed result gave -0.315 ns,
-within 28 ps of the last iteration.
+Its repair log reads -0.343 ns of setup up to iteration 175 and +0.037 ns
+from iteration 179 on, after three more cells were sized. The extraction of
+the routed result gave -0.315 ns, within 28 ps of the earlier figure. What
+moved the session's figure in those last iterations was not traced further.
 
 The func repair at the slow corner now lists such drivers before it repairs.
 These are gates without a stronger size, with an output slew over 0.5 ns, on
