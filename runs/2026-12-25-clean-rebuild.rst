@@ -202,12 +202,29 @@ hand-off SDC had taken the late arrival for ``-max``. Taking the early one put
 every output 17 to 19 ps off. The writer now reads the capture latency from
 each port's own check, and on ``g3`` every port then agreed within 0.1 ps.
 
+One make signoff from a clean checkout, run rc2
+-----------------------------------------------
+
+Run ``rc2`` is a second fresh clone, of a1c3a33, with an empty build folder,
+in which ``make signoff`` ran once from synthesis to the hand-off check in
+121 min 43 s. It gave the same database as ``rc1``. The routed wire
+(8,915,700 um, 620,053 vias), every ECO round's measurement (-0.8751, -0.1715
+and +0.0680 ns of func setup at slow) and the sign-off figures are equal,
+and so are the clock report and the slack table. Its sign-off, with
+signoff/pending and runs/signoff.csv as ``rc1`` left them, gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN spr_slice (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The floorplan check (28 passed), the clock report (0 over), the slack table,
+the scan shift (11,021 flops on 8 chains), the four-state reset check and
+the hand-off cross-check all passed, and ``make signoff`` exited with 0,
+since the sign-off command does not fail on SIGNOFF OPEN.
+
 What was not done
 -----------------
 
-The clean rebuild ran as two invocations in one clone, ``make gds`` at
-2d53bd5 and ``make signoff`` at 17ca707. The second sign-off run read the same
-database as the first and was not part of a ``make signoff``. The ring tree
+The ring tree
 itself still spreads 0.561 ns in shift at slow, and the skew is met by the
 ECO's clock delays rather than by the tree builder. The mutant score is
 unchanged, and ``signoff run --release`` was not run because the mutants are

@@ -237,6 +237,15 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.448
+   * - ``rc2``, one ``make signoff`` from a clean clone of a1c3a33
+     - 99313a6
+     - routed, filled, streamed
+     - +0.068
+     - 0
+     - +0.040 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.448
 
 Records
 -------
@@ -266,6 +275,7 @@ Records
   per round.
 - *Clean rebuild and sign-off, run rc1*: the final database from a clean
   checkout, the ECO's weak-driver buffers and clock delays, its three rounds,
-  sign-off and the project's scripts.
+  sign-off and the project's scripts, and run ``rc2``, one ``make signoff``
+  from a clean checkout that repeated it.
 - *Slack by clock domain pair, run rc1*: written by ``make domain-slack``
   from the final database.

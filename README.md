@@ -12,7 +12,9 @@ functional and a scan shift mode.
 ![Routed layout](runs/final.png)
 
 The design is **not signed off**. Its final database is run `rc1`, a rebuild
-from a clean checkout (flow variant `base`, ECO variant `base_eco`).
+from a clean checkout (flow variant `base`, ECO variant `base_eco`), which
+one `make signoff` from a clean checkout of the release commit repeated
+exactly (run `rc2`).
 The whole sign-off of it, `signoff run signoff/spr_slice.toml -D layout=base_eco`, ends in
 SIGNOFF OPEN. Every timing, electrical, physical and logic check passes,
 and the one open item is the mutant score, 25 of 30 against 26, listed in
@@ -94,13 +96,11 @@ in both modes at every corner (setup +0.068 ns, hold +0.040 ns, clk_core skew
 25 of 30 against 26, is open with its reasons in signoff/pending, and
 `signoff run --release` was therefore not run.
 
-The release commit is 1ee2d79. Its RTL and flow up to GDS are those of
-2d53bd5, from which a clean clone built the layout of `rc1` with `make gds`.
-Its ECO and hand-off scripts are those of 17ca707, under which the same clone
-ran `make signoff`, apart from comments, and its signoff/pending is that of
-181274f, under which the whole sign-off was repeated on the same database,
-apart from the wording of the mutant row's reasons. The run is recorded in
-*Clean rebuild and sign-off, run rc1* under runs/.
+The release commit is a1c3a33. `make signoff` in a fresh clone of it, with
+an empty build folder, ran end to end in 121 minutes (run `rc2`) and gave the
+same database and figures as `rc1` and SIGNOFF OPEN with only the mutants
+open. Both runs are recorded in *Clean rebuild and sign-off, run rc1* under
+runs/. Later commits change records and documents only.
 
 ## Layout of the repository
 
@@ -124,11 +124,11 @@ the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
 ## Full rebuild
 
-`make signoff` builds the layout from a clean checkout to GDS (67 minutes on
-8 threads for `rc1`), runs the ECO rounds (`make eco`, 51 minutes), the whole `signoff` run
-and the project's own scripts (floorplan check, clock report, slack per domain
+`make signoff` builds the layout from a clean checkout to GDS, runs the ECO
+rounds (`make eco`), the whole `signoff` run and the project's own scripts (floorplan check, clock report, slack per domain
 pair, scan shift, reset check, hand-off views and their cross-check), and fails
-if any of them fails. A flow variant other than `base` is chosen with
+if any of them fails. For run `rc2` it took 121 minutes, with placement on
+four threads and routing on eight. A flow variant other than `base` is chosen with
 `FLOW_VARIANT=NAME`, and sign-off then reads `-D layout=NAME_eco`.
 
 ## Test command
