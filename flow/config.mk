@@ -97,23 +97,31 @@ export SPR_CLOCK_COMBS = 4 8 16
 export SPR_CLOCK_SEGMENT = 1100
 export SPR_CLOCK_PAIR_EDGE = 400
 # Largest half perimeter (um) of the loads of a local net, from the leaves up
-export SPR_CLOCK_SPANS = 200 400 800 1600
+export SPR_CLOCK_SPANS = 200 400 800 1200
 export SPR_CLOCK_GATE_SINKS = 64
 export SPR_CLOCK_GATE_SPAN = 500
 # A local branch longer than this (um) takes a repeater
 export SPR_CLOCK_FAR = 400
-# Delay (ns) at the slow corner that every local stage is sized for
+# Delay (ns) at the slow corner that every local stage is sized for, and how
+# much further from it a smaller buffer may be. The tolerance took 2.3 mW
+# from the tree's estimated power on rc1's placement for 8 ps of skew.
 export SPR_CLOCK_STAGE = 0.18
+export SPR_CLOCK_STAGE_TOLERANCE = 0.015
 # Port budgets follow the built tree, so the hook reads the constraints again
 # and repairs there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SPR_CONSTRAINTS = $(SDC_FILE)
+# Gates with no stronger size whose estimated output slew exceeds 0.4 ns, on
+# paths within 0.6 ns, get a buffer. That caught 130 of the 158 drivers that
+# rc1's ECO buffered, against 426 in all.
+export SPR_ISOLATE_SLACK = 0.6
+export SPR_ISOLATE_SLEW = 0.4
 # A hold margin of 0.03 ns was gone by sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# Global routing takes the same layers and adjustments as the placer did.
-export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+# The placer's layers and adjustments, and setup-only repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
 
 # Finishing
 # Plain fill only, since the kit's decap cells break Metal1 spacing.
@@ -133,4 +141,4 @@ $(SPR_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) $(P
 $(SPR_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scripts/spread_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
 $(SPR_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL) $(FLOW_DIR)/scripts/global_connect.tcl
 $(SPR_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/scripts/spread_cells.tcl $(FLOW_DIR)/scripts/global_connect.tcl $(FLOW_DIR)/scripts/buffer_chains.tcl
-$(SPR_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE) $(FLOW_DIR)/scripts/global_connect.tcl $(FLOW_DIR)/scripts/set_rc.tcl
+$(SPR_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE) $(FLOW_DIR)/scripts/global_connect.tcl $(FLOW_DIR)/scripts/set_rc.tcl $(FLOW_DIR)/scripts/weak_drivers.tcl

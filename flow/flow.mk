@@ -30,10 +30,28 @@ floorplan: $(FLOW_MEMORY_LIBS)
 place: $(FLOW_MEMORY_LIBS)
 	$(ORFS) place
 
+# Hold repair after the tree, one corner and mode a session, ending with
+# the slow functional session so that its setup repair comes last
+HOLD_SESSIONS := func:fast_1p32V_m40C shift:fast_1p32V_m40C shift:slow_1p08V_125C func:slow_1p08V_125C
+HOLD_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/hold.tcl SPR_MEMORY_LIBS=$(FLOW_WORK)/lib
+
 cts: $(FLOW_MEMORY_LIBS)
+	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) cts
 
-grt: $(FLOW_MEMORY_LIBS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_MK_DIR)/scripts/hold.tcl
+	set -e; input=$<; \
+	for session in $(HOLD_SESSIONS); do \
+	    stem=4_2_hold_$${session%%:*}_$$(echo $${session#*:} | cut -d_ -f1); \
+	    $(HOLD_RUN) RUN_LOG_NAME_STEM=$$stem HOLD_MODE=$${session%%:*} HOLD_CORNER=$${session#*:} \
+	        HOLD_IN=$$input HOLD_OUT=$(FLOW_RESULTS)/$$stem.odb; \
+	    input=$(FLOW_RESULTS)/$$stem.odb; \
+	done; \
+	cp $$input $@
+	grep -h '^hold: ' $(FLOW_LOGS)/4_2_hold_*.log
+
+grt: cts
 	$(ORFS) grt
 
 # The stages up to global route run on the configuration's NUM_CORES (4).

@@ -74,23 +74,26 @@ proc tree_cell {size x y input_net} {
     return $output
 }
 
-# The size whose delay comes closest to the stage delay with its slew
-# within 120 ps, so that light and heavy branches take about the same time
+# The smallest size whose delay is within the tolerance of the closest one
+# to the stage delay, with its slew within 120 ps, so that light and heavy
+# branches take about the same time
 proc stage_size {load} {
-    set best 16
-    set best_error 1e9
+    set errors {}
     dict for {size model} $::buffer_models {
         lassign $model delay delay_slope slew slew_slope
-        if {$slew + $slew_slope * $load > 0.12} {
-            continue
-        }
-        set error [expr {abs($delay + $delay_slope * $load - $::stage_delay)}]
-        if {$error < $best_error} {
-            set best $size
-            set best_error $error
+        if {$slew + $slew_slope * $load <= 0.12} {
+            dict set errors $size [expr {abs($delay + $delay_slope * $load - $::stage_delay)}]
         }
     }
-    return $best
+    if {![dict size $errors]} {
+        return 16
+    }
+    set best_error [tcl::mathfunc::min {*}[dict values $errors]]
+    dict for {size error} $errors {
+        if {$error <= $best_error + $::env(SPR_CLOCK_STAGE_TOLERANCE)} {
+            return $size
+        }
+    }
 }
 
 proc pin_load {iterm} {
@@ -513,8 +516,9 @@ if {$ring_mux eq "NULL"} {
 
 # Ring registers
 # The ring node's gates are cloned down to one leaf each, since the ring
-# tree is a level lower than a column's. The mux goes to the median of the
-# registers, away from the few that stand near the clock pins.
+# tree is a level lower than a column's. The mux goes to the middle of the
+# registers' box, since at their median it left the far branches of rc1
+# 2.2 mm away and 0.6 ns late in shift.
 lassign [root_pins $ring_mux] ring_shift ring_output
 set ring_net [$ring_output getNet]
 set ring_items {}
@@ -531,8 +535,7 @@ foreach iterm [$ring_net getITerms] {
         $iterm disconnect
     }
 }
-set ring_x [lindex [lsort -real [lmap item $ring_items {lindex $item 0}]] [expr {[llength $ring_items] / 2}]]
-set ring_y [lindex [lsort -real [lmap item $ring_items {lindex $item 1}]] [expr {[llength $ring_items] / 2}]]
+lassign [box_center $ring_items] ring_x ring_y
 
 # clk_core loads
 set core_items {}

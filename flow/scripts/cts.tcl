@@ -14,10 +14,17 @@ set ::clock_tree_built 1
 source $::env(SPR_CONSTRAINTS)
 estimate_parasitics -placement
 repair_design
-repair_timing_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
 
-# Hold buffers at the memory pins can sit in regions that the tree and the
-# cloned gates have filled, so the legalizer may search further for them.
+# Weak drivers of long wires
+# Their routed wire cost rc1 0.875 ns before the ECO, where the estimates
+# here read them within 0.02 ns, so they are buffered ahead of routing.
+source [file join [file dirname [info script]] weak_drivers.tcl]
+isolate_drivers [weak_drivers $::env(SPR_ISOLATE_SLACK) $::env(SPR_ISOLATE_SLEW)] sg13g2_buf_4 isolate_place
+
+# Setup only, since hold is repaired one corner a session after this stage.
+# New buffers can sit in regions that the tree and the cloned gates have
+# filled, so the legalizer may search further for them.
 if {[catch {detailed_placement} message]} {
     puts "cts: $message, placing again with a wider search"
     detailed_placement -max_displacement {2000 400}
