@@ -68,10 +68,8 @@ ECO_MEASURES := func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C \
                 shift:slow_1p08V_125C shift:typ_1p20V_25C shift:fast_1p32V_m40C
 ECO_REPAIRS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:slow_1p08V_125C shift:fast_1p32V_m40C
 # A round's input meets when every measured session reads no negative slack
-# and no pin over a limit. A missing or unreadable line fails the judgement.
-ECO_JUDGE = awk -v sessions=$(words $(ECO_MEASURES)) '$$1 != "eco:" || $$2 != "measured" || NF != 16 {bad = 1} \
-        $$6 < 0 || $$10 < 0 || $$12 + $$14 + $$16 > 0 {missed = 1} \
-        END {if (bad || NR != sessions) {print "eco: unreadable figures"; exit 2} exit missed}'
+# and no pin over a limit. A missing or unreadable figure fails the judgement.
+ECO_JUDGE = python3 $(FLOW_MK_DIR)/scripts/eco_judge.py --sessions "$(ECO_MEASURES)"
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl SPR_MEMORY_LIBS=$(FLOW_WORK)/lib \
@@ -124,14 +122,15 @@ eco: $(ECO_MEMORY_LIBS)
 	@if ls $(ECO_RESULTS)/round*/met > /dev/null 2>&1; then echo "eco: met"; \
 	else echo "eco: timing still misses after $(ECO_ROUNDS) rounds"; exit 1; fi
 
-# The judgement must pass a met round and reject a miss and a lost session
+# The judgement must pass a met round, reject a miss with 1 and an unreadable
+# round with 2
 .PHONY: eco-judge-check
 eco-judge-check:
 	$(ECO_JUDGE) $(FLOW_ROOT)/tests/cases/eco/met.txt
-	@for case in hold_miss slew_miss lost_session; do \
-	    verdict=0; $(ECO_JUDGE) $(FLOW_ROOT)/tests/cases/eco/$$case.txt || verdict=$$?; \
-	    if [ $$verdict -eq 0 ]; then echo "eco-judge-check: $$case passed"; exit 1; fi; \
-	    echo "eco-judge-check: $$case rejected ($$verdict)"; \
+	@for case in hold_miss:1 slew_miss:1 lost_session:2 bad_figure:2; do \
+	    verdict=0; $(ECO_JUDGE) $(FLOW_ROOT)/tests/cases/eco/$${case%:*}.txt || verdict=$$?; \
+	    if [ $$verdict -ne $${case#*:} ]; then echo "eco-judge-check: $${case%:*} gave $$verdict"; exit 1; fi; \
+	    echo "eco-judge-check: $${case%:*} rejected ($$verdict)"; \
 	done
 
 # Clock tree on a copy of a placed variant, which may come from another

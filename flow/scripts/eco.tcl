@@ -235,7 +235,7 @@ proc electrical_misses {kind} {
 proc report_figures {label} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
-    puts [format "eco: %s %s %s setup %.4f tns %.4f hold %.4f slew %d capacitance %d fanout %d" \
+    puts [format "eco: %s mode=%s corner=%s setup=%.4f tns=%.4f hold=%.4f slew=%d capacitance=%d fanout=%d" \
         $label $::mode $::corner [expr {$setup * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
         [expr {$hold * 1e9}] [electrical_misses max_slew] [electrical_misses max_capacitance] \
         [electrical_misses max_fanout]]
