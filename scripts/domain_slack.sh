@@ -55,8 +55,10 @@ utilization=$(sed -n 's/^core /Core /p' "$out/slow_func.txt" 2>/dev/null)
     echo
     echo "Worst setup and hold slack in ns for each pair of launch and capture clocks,"
     echo "from \`\`$shown\`\` with $parasitics."
-    echo "Port budgets count as the clock of their delay. Hold is cut between clk_ring"
-    echo "and clk_core, where the handshake is bounded by a maximum delay."
+    echo "Port budgets count as the clock of their delay. Between clk_ring and the core"
+    echo "clocks (clk_core, clk_half, clk_quarter) hold is cut by set_false_path -hold"
+    echo "in both directions, and setup is checked against the handshake's"
+    echo "set_max_delay -ignore_clock_latency bound."
     echo
     echo ".. list-table::"
     echo "   :header-rows: 1"
@@ -71,10 +73,15 @@ utilization=$(sed -n 's/^core /Core /p' "$out/slow_func.txt" 2>/dev/null)
     tail -n +2 "$out/domain_slack.csv" | awk -F, '
         { key = $2 " " $3 " " $4; if (!(key in seen)) { seen[key] = 1; order[++count] = key }
           corner = ($1 ~ /^slow/) ? "slow" : "fast"; setup[key, corner] = $5; hold[key, corner] = $9 }
-        function show(value) { return value == "" ? "" : value }
+        function cell(table, key, corner, check) {
+            if (!((key, corner) in table) || table[key, corner] == "") {
+                printf "domain_slack: %s %s has no %s figure\n", key, check, corner > "/dev/stderr"; empty = 1 }
+            return table[key, corner] }
         END { for (i = 1; i <= count; i++) { split(order[i], part, " ")
                 printf "   * - %s\n     - %s\n     - %s\n", part[1], part[2], part[3]
-                printf "     - %s\n     - %s\n     - %s\n     - %s\n", show(setup[order[i], "slow"]), show(setup[order[i], "fast"]), show(hold[order[i], "slow"]), show(hold[order[i], "fast"]) } }'
+                printf "     - %s\n     - %s\n     - %s\n     - %s\n", cell(setup, order[i], "slow", "setup"), \
+                    cell(setup, order[i], "fast", "setup"), cell(hold, order[i], "slow", "hold"), cell(hold, order[i], "fast", "hold") }
+              exit empty }' || failed=1
     echo
     echo "$utilization."
 } > "$out/domain_slack.rst"

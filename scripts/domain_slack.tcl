@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] load_corner.tcl]
 set failures {}
 
 # Pairs that must be timed
-# Hold is cut between clk_ring and clk_core by the SDC, since those crossings
-# are bounded by a maximum delay through the handshake. No path runs from
-# clk_quarter back into clk_core.
+# The SDC cuts hold both ways between clk_ring and each core clock
+# (set_false_path -hold), since setup there is bounded by set_max_delay
+# -ignore_clock_latency through the handshake. No path runs from clk_quarter
+# back into clk_core.
 if {$mode eq "func"} {
     set setup_pairs {
         clk_core clk_core  clk_half clk_half  clk_quarter clk_quarter  clk_ring clk_ring
@@ -17,7 +18,10 @@ if {$mode eq "func"} {
         clk_core clk_core  clk_half clk_half  clk_quarter clk_quarter  clk_ring clk_ring
         clk_core clk_half  clk_half clk_core  clk_core clk_quarter
     }
-    set cut_pairs {clk_ring clk_core  clk_core clk_ring}
+    set cut_pairs {}
+    foreach core {clk_core clk_half clk_quarter} {
+        lappend cut_pairs clk_ring $core $core clk_ring
+    }
 } else {
     set setup_pairs {clk_core clk_core}
     set hold_pairs {clk_core clk_core}
@@ -55,12 +59,17 @@ proc describe {path_end} {
 }
 
 # Pair slack
+# A pair with a path on either side gets a row, and a side of it without a
+# path must be cut by the SDC.
 set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set rows {}
 foreach launch $clock_names {
     foreach capture $clock_names {
         set row [list $launch $capture]
+        set listed 0
+        set missing {}
         foreach side {max min} expected [list $setup_pairs $hold_pairs] {
+            set check [dict get {max setup min hold} $side]
             set needed 0
             foreach {from to} $expected {
                 if {$from eq $launch && $to eq $capture} {
@@ -76,17 +85,22 @@ foreach launch $clock_names {
             set worst [worst_path $launch $capture $side]
             if {$worst ne {}} {
                 lappend row {*}[describe $worst]
-            } elseif {$needed} {
-                lappend failures "$launch to $capture has no [dict get {max setup min hold} $side] path"
-                lappend row "not timed" "" "" ""
+                set listed 1
             } elseif {$cut} {
                 lappend row "cut" "" "" ""
             } else {
-                lappend row "" "" "" ""
+                lappend row "not timed" "" "" ""
+                if {$needed} {
+                    lappend failures "$launch to $capture has no $check path"
+                    set listed 1
+                } else {
+                    lappend missing "$launch to $capture has no $check path and no exception cuts it"
+                }
             }
         }
-        if {[lindex $row 2] ne "" || [lindex $row 6] ne ""} {
+        if {$listed} {
             lappend rows $row
+            lappend failures {*}$missing
         }
     }
 }
