@@ -52,8 +52,8 @@ if {$step eq "route"} {
     set names [split [string trim [read_lines $::env(ECO_NETS)]] "\n"]
     set names [lsort -unique [concat $names [nets_changed_since $start]]]
 
-    # Every net of a non-default rule is routed again whole. On run g3 the
-    # detailed router left 55 untouched clock nets of the wide rule open.
+    # Every net of a non-default rule is routed again whole, since on run g3
+    # the detailed router left 55 clock nets of the wide rule open.
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
             lappend names [$net getName]
@@ -62,8 +62,8 @@ if {$step eq "route"} {
     set names [lsort -unique $names]
 
     # Each net loses its wire and a pin is reconnected, so that the
-    # incremental route takes it. A net that a repair created is unknown to
-    # that route and is made again with the same name and pins.
+    # incremental route takes it. A net that a repair created is made again,
+    # since that route does not know it.
     set rerouted 0
     foreach name $names {
         set net [$block findNet $name]
@@ -116,8 +116,8 @@ if {$step eq "route"} {
 }
 
 # Cells and memories of the corner
-# The memories are characterised at other temperatures than the cells, so
-# their views are found by the corner's role.
+# Memory views are found by the corner's role, since they are characterised
+# at other temperatures than the cells.
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 regexp {^(slow|typ|fast)_} $corner -> role
@@ -139,10 +139,9 @@ foreach master [lsort -unique $memory_masters] {
 }
 
 # Constraints and parasitics as sign-off reads them
-# Only one corner is loaded, because with two the divided clocks took the
-# latencies of both and the repair chased 0.98 ns of func hold that sign-off
-# does not see. The extraction is read again after the SDC, since its
-# mean-arrival queries fix the reduced net models.
+# One corner only, because with two the divided clocks took the latencies of
+# both (0.98 ns of func hold that sign-off does not see). The extraction is
+# read again after the SDC to fix the reduced net models.
 set spef $::env(ECO_SPEF_DIR)/$corner.spef
 read_spef $spef
 set ::env(SIGNOFF_MODE) $mode
@@ -164,12 +163,10 @@ sta::set_gated_clk_checks_enabled 1
 read_spef $spef
 
 # Estimates for nets that the round has changed
-# A net split by an earlier session keeps its whole extracted wire on the
-# driver's side and a new net has none, which hid 1.35 ns of wire delay from
-# the repairs of run r2. Such nets take placement estimates instead. The
-# estimator must run over the whole design first, or a single net crashes
-# it, and fill goes before it because a later change stops the repair
-# (EST-0104).
+# Split and new nets take placement estimates, because their extraction hid
+# 1.35 ns of wire delay from the repairs of run r2. The estimator runs over
+# the whole design first, since a single net crashes it, and after the fill
+# is removed (EST-0104).
 if {$step eq "repair"} {
     remove_fillers
     source $::env(LAYER_PARASITICS_FILE)
@@ -246,9 +243,7 @@ if {$step eq "measure"} {
 
 report_figures before
 
-# Pins at the start of the round
-# The first session keeps them, and later sessions and the routing step find
-# the round's changes against them.
+# Pins at the start of the round, kept by its first session
 if {![file exists $::env(ECO_NETS).start]} {
     set stream [open $::env(ECO_NETS).start w]
     puts $stream [net_pins]
@@ -263,10 +258,9 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer chains
-# Setup repair strings single-fanout buffers in series and leaves them (30
-# of them, about 3.3 ns, on r2's worst path). A plain buffer goes if it
-# drives only one other buffer within ECO_CHAIN_SPAN um, so a chain keeps its
-# last stage. Delay cells are hold fixes and stay.
+# A plain buffer that drives only one other within ECO_CHAIN_SPAN um goes, so
+# a chain left by setup repair keeps its last stage (r2's worst path ran
+# through 30, about 3.3 ns).
 proc plain_buffer {inst} {
     set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
     expr {$cell ne "" && [get_property $cell is_buffer] && ![string match *dlygate* [get_name $cell]]
@@ -304,11 +298,9 @@ if {$mode eq "func" && $role eq "slow"} {
 }
 
 # Global router
-# On a routed input repair_timing reports each cell it touches to the global
-# router, and the first resize of round 2 crashed without one
-# (grt::GlobalRouter::addDirtyNet). It starts after the chain removal, whose
-# net merges it could not follow (GRT-0703). Its routes are never saved, so
-# congestion in them may stand.
+# repair_timing on a routed input crashed without it
+# (grt::GlobalRouter::addDirtyNet). It starts after the chain removal, which
+# it cannot follow (GRT-0703), and is never saved, so congestion may stand.
 if {[design_is_routed]} {
     source $::env(FASTROUTE_TCL)
     if {![grt::have_routes]} {
@@ -326,11 +318,9 @@ if {$mode eq "func" && $role eq "slow"} {
     set_case_analysis 0 [get_ports scan_mode]
 
     # Weak drivers of long wires
-    # Some gates have no stronger size in the kit (a221oi, nand4, nor4,
-    # o21ai), and on run g3 they drove 28 to 92 fF of wire on every failing
-    # path, 0.8 to 1.56 ns a stage. Such a driver on a path within
-    # ECO_ISOLATE_SLACK whose output slew exceeds ECO_ISOLATE_SLEW gets a
-    # buffer for all its loads, made at the end of the session.
+    # Gates without a stronger size in the kit (a221oi, nand4, nor4, o21ai)
+    # drove 28 to 92 fF of wire on run g3's failing paths. Each one with a slow
+    # output on a near-failing path gets a buffer for its loads at the end.
     set weak {}
     set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_ISOLATE_SLACK)]
@@ -362,21 +352,19 @@ if {$mode eq "func" && $role eq "slow"} {
     set weak [dict keys $weak]
     puts "eco: [llength $weak] weak drivers of long wires on near-failing paths"
 
-    # Setup repair only sizes cells, with a margin for the wire that routing
-    # adds. New buffers read 0.18 to 0.35 ns better here than after routing,
-    # and pin swapping and buffer removal crashed sessions without a router.
+    # Setup repair only sizes cells, since new buffers read 0.18 to 0.35 ns
+    # better here than after routing. Pin swapping and buffer removal crashed.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap \
         -skip_buffer_removal -skip_gate_cloning -verbose
 }
 
 # Hold at every corner of both modes
-# The chains' hold between trees is first seen in shift. Its buffers go on
-# SCD inputs, which only add to func hold.
+# Hold between the trees is first seen in shift, and its buffers go on SCD
+# inputs, which only add to func hold.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Buffer in the database for the loads of a net
-# Made directly, since insert_buffer crashed after the repairs. The new net
-# takes the given type, or the database's default.
+# insert_buffer crashed after the repairs, so the buffer is made directly.
 proc add_buffer {master inst_prefix net_prefix net loads x y {type ""}} {
     set block [ord::get_db_block]
     set number 1
@@ -404,10 +392,9 @@ proc add_buffer {master inst_prefix net_prefix net loads x y {type ""}} {
 }
 
 # Long nets over the slew or load limit
-# repair_design buffers by its own wire estimate, and left a 490 um net of r2
-# at 3.3 ns of extracted slew. Each such net gets a buffer halfway between
-# its driver and the centre of its loads. The edits go last, since no repair
-# may follow an edit in the session.
+# Each gets a buffer halfway to its loads, because repair_design left a
+# 490 um net of r2 at 3.3 ns of extracted slew. The edits go last, since no
+# repair may follow an edit in a session.
 if {$mode eq "func" && $role eq "slow"} {
     set long_nets {}
     foreach kind {max_slew max_capacitance} {
@@ -471,13 +458,10 @@ if {$mode eq "func" && $role eq "slow"} {
 }
 
 # Early clock sinks in shift
-# Every tree carries clk_core in shift, and on run g3 the ring tree's far
-# branch and the earliest memory read registers stood 0.619 ns apart at the
-# slow corner against the 0.6 ns limit. Registers whose early arrival lies
-# more than ECO_SKEW_TARGET below the latest late arrival move, per leaf net,
-# behind one more buffer (buf_4 for more than four registers, to keep the
-# clock slew near 150 ps). The memories keep their clock, since the read path
-# binds.
+# Registers more than ECO_SKEW_TARGET earlier than the latest sink move behind
+# one more buffer per leaf net, because on run g3 the sinks of clk_core
+# spread 0.619 ns against the 0.6 ns limit. The memories keep their clock,
+# since their read path binds.
 if {$mode eq "shift" && $role eq "slow"} {
     set clock [sta::find_clock clk_core]
     set arrivals {}
