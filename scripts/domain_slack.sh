@@ -88,7 +88,7 @@ utilization=$(sed -n 's/^core /Core /p' "$out/slow_func.txt" 2>/dev/null)
 
 cat "$out/domain_slack.txt"
 if [ $failed -ne 0 ]; then
-    echo "domain_slack: a pair or a session could not be timed"
+    echo "domain_slack: a pair, a session or a table cell is missing"
     exit 1
 fi
 echo "domain_slack: tables in $out/domain_slack.txt, .csv and .rst"
