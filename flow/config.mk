@@ -102,6 +102,8 @@ export SPR_CLOCK_GATE_SINKS = 64
 export SPR_CLOCK_GATE_SPAN = 500
 # A local branch longer than this (um) takes a repeater
 export SPR_CLOCK_FAR = 400
+# Furthest (um) that each half of the ring tree starts from the ring mux
+export SPR_CLOCK_RING_REACH = 900
 # Delay (ns) at the slow corner that every local stage is sized for, and how
 # much further from it a smaller buffer may be. The tolerance took 2.3 mW
 # from the tree's estimated power on rc1's placement for 8 ps of skew.

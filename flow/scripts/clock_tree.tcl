@@ -475,6 +475,7 @@ proc spine {net lo hi depth items column_height} {
             lappend ::wide_nets $shared
         }
         set child_x [expr {($part_lo + $part_hi) / 2.0}]
+        lappend ::spine_edges [list $depth $child_x $shared]
         spine [tree_wire $shared $x $::spine_y $child_x $::spine_y] $part_lo $part_hi [expr {$depth - 1}] $part $column_height
     }
 }
@@ -593,15 +594,25 @@ for {set height $ring_height} {$height < 8} {incr height} {
 }
 
 # Ring tree
-# The bypass mux stands among the ring registers and drives one buffer next
-# to it, and a tree as high as a column's. In shift it takes clk_core one
-# spine level above the column drivers, since the mux and the sparse ring
-# tree take about one stage longer than a column driver and node. In func
-# the ring entry buffer reaches it by repeaters.
+# The bypass mux stands among the ring registers. A buf_8 beside it, since
+# the mux is the kit's strongest and a buf_16 load took its slew over 150 ps,
+# drives a buf_16 that feeds one buffer in the middle of each half of the
+# registers, at most the reach away, and under each a tree as high as a
+# column's. The ring registers spread over 2.2 mm, and one net across them
+# had 0.46 ns of slew on rc1. In func the ring entry buffer reaches the mux
+# by repeaters.
 $ring_mux setLocation [expr {round($ring_x)}] [expr {round($ring_y)}]
 $ring_mux setPlacementStatus PLACED
-grow [tree_cell 16 $ring_x $ring_y $ring_net] $ring_x $ring_y $ring_items $height
-lappend core_items [list $ring_x $ring_y $ring_shift [expr {$height + 3}] 0.0]
+set ring_top [tree_cell 16 $ring_x $ring_y [tree_cell 8 $ring_x $ring_y $ring_net]]
+lappend ::wide_nets $ring_top
+set ring_reach [expr {$::env(SPR_CLOCK_RING_REACH) * $dbu}]
+foreach part [split_items $ring_items 2] {
+    lassign [box_center $part] half_x half_y
+    set half_x [expr {$ring_x + max(-$ring_reach, min($ring_reach, $half_x - $ring_x))}]
+    set half [tree_cell 16 $half_x $half_y $ring_top]
+    lappend ::wide_nets $half
+    grow $half $half_x $half_y $part $height
+}
 set ring_function [$ring_mux findITerm A0]
 $ring_function disconnect
 lassign [[$::entry_cell(clk_ring) findITerm X] getAvgXY] found entry_x entry_y
@@ -612,7 +623,19 @@ lappend ::wide_nets $ring_root
 lassign [[$::entry_cell(clk_core) findITerm X] getAvgXY] found entry_x entry_y
 set feed [tree_wire $core_root $entry_x $entry_y $middle $::spine_y]
 lappend ::wide_nets $core_root $feed
+set ::spine_edges {}
 spine $feed $lo $hi $depth $core_items $height
+
+# In shift the mux takes clk_core from the first spine edge on its side,
+# ahead of the edge's repeater, since the ring's half buffers add a stage.
+set ring_edge ""
+foreach edge $::spine_edges {
+    lassign $edge edge_depth child_x shared
+    if {$edge_depth == $depth && ($ring_edge eq "" || abs($child_x - $ring_x) < abs([lindex $ring_edge 1] - $ring_x))} {
+        set ring_edge $edge
+    }
+}
+$ring_shift connect [lindex $ring_edge 2]
 puts "clock_tree: columns [dict values $::spine_combs] of height $height, [llength $::tree_cells] tree buffers"
 
 # Local tree sizes
