@@ -36,7 +36,8 @@ lint:
 # What CI runs on every landing
 # The testbench runs beside the flow, each with its own threads.
 .PHONY: check-flow
-check: cases-check check-memory-resets check-memory-resets-bad check-reset-inputs check-reset-inputs-bad divider-equiv divider-equiv-bad
+check: cases-check check-memory-resets check-memory-resets-bad check-reset-inputs check-reset-inputs-bad divider-equiv divider-equiv-bad \
+       power-by-unit-bad
 	mkdir -p build
 	$(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory check-flow; flow=$$?; \
@@ -95,6 +96,23 @@ divider-equiv-bad:
 	    cat build/checks/divider_equiv_bad.txt; echo "divider-equiv-bad: the broken divider passed"; exit 1; fi
 	@grep -m1 'failed assertion' build/checks/divider_equiv_bad.txt
 	@echo "divider-equiv-bad: rejected as expected"
+
+# Sign-off power by unit, with the clock tree charged to the registers it clocks
+.PHONY: power-by-unit power-by-unit-bad
+POWER_FOLDER ?= build/signoff/full
+
+power-by-unit:
+	$(PYTHON) scripts/power_by_unit.py --instances $(POWER_FOLDER)/power/instances.tsv \
+	    --netlist $(ECO_RESULTS)/6_final.v --activity $(POWER_FOLDER)/activity/activity.tcl
+
+# A power table with an unreadable figure must fail
+power-by-unit-bad:
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/power_by_unit.py --instances tests/cases/power_by_unit/instances.tsv \
+	    --netlist tests/cases/power_by_unit/netlist.v > build/checks/power_by_unit_bad.txt 2>&1; then \
+	    cat build/checks/power_by_unit_bad.txt; echo "power-by-unit-bad: the unreadable figure passed"; exit 1; fi
+	@grep 'unreadable power value' build/checks/power_by_unit_bad.txt
+	@echo "power-by-unit-bad: rejected as expected"
 
 # Own checks of the finished layout, which is the ECO variant's
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/spr_slice/$(FLOW_VARIANT)
