@@ -20,7 +20,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verb
 # Their routed wire cost rc1 0.875 ns before the ECO, where the estimates
 # here read them within 0.02 ns, so they are buffered ahead of routing.
 source [file join [file dirname [info script]] weak_drivers.tcl]
-isolate_drivers [weak_drivers $::env(SPR_ISOLATE_SLACK) $::env(SPR_ISOLATE_SLEW)] sg13g2_buf_4 isolate_place
+set weak [weak_drivers $::env(SPR_ISOLATE_SLACK) $::env(SPR_ISOLATE_SLEW) 5000]
+isolate_drivers $weak sg13g2_buf_4 isolate_place cts
 
 # Setup only, since hold is repaired one corner a session after this stage.
 # New buffers can sit in regions that the tree and the cloned gates have

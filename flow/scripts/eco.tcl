@@ -3,6 +3,7 @@
 set step $::env(ECO_STEP)
 set project [file normalize [file join [file dirname [info script]] ../..]]
 set kit $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] weak_drivers.tcl]
 
 # Pins of every signal net
 proc net_pins {} {
@@ -321,35 +322,7 @@ if {$mode eq "func" && $role eq "slow"} {
     # Gates without a stronger size in the kit (a221oi, nand4, nor4, o21ai)
     # drove 28 to 92 fF of wire on run g3's failing paths. Each one with a slow
     # output on a near-failing path gets a buffer for its loads at the end.
-    set weak {}
-    set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_ISOLATE_SLACK)]
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output" || [sta::Pin_is_top_level_port $pin]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
-            set cell [get_property $inst ref_name]
-            set lib_cell [get_lib_cells -quiet $cell]
-            if {$lib_cell eq "" || [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-                continue
-            }
-            if {![regexp {^(.*)_([0-9]+)$} $cell -> base drive]} {
-                continue
-            }
-            set stronger 0
-            foreach size [get_lib_cells -quiet ${base}_*] {
-                if {[regexp {_([0-9]+)$} [get_name $size] -> other] && $other > $drive} {
-                    set stronger 1
-                }
-            }
-            if {!$stronger && [get_property $pin slew_max] * 1.0 > $::env(ECO_ISOLATE_SLEW)} {
-                dict set weak [get_full_name $inst] 1
-            }
-        }
-    }
-    set weak [dict keys $weak]
+    set weak [weak_drivers $::env(ECO_ISOLATE_SLACK) $::env(ECO_ISOLATE_SLEW) 2000]
     puts "eco: [llength $weak] weak drivers of long wires on near-failing paths"
 
     # Setup repair only sizes cells, since new buffers read 0.18 to 0.35 ns
@@ -362,34 +335,6 @@ if {$mode eq "func" && $role eq "slow"} {
 # Hold between the trees is first seen in shift, and its buffers go on SCD
 # inputs, which only add to func hold.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Buffer in the database for the loads of a net
-# insert_buffer crashed after the repairs, so the buffer is made directly.
-proc add_buffer {master inst_prefix net_prefix net loads x y {type ""}} {
-    set block [ord::get_db_block]
-    set number 1
-    while {[$block findInst ${inst_prefix}_$number] ne "NULL" || [$block findNet ${net_prefix}_$number] ne "NULL"} {
-        incr number
-    }
-    set inst [odb::dbInst_create $block $master ${inst_prefix}_$number]
-    set output_net [odb::dbNet_create $block ${net_prefix}_$number]
-    if {$type ne ""} {
-        $output_net setSigType $type
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output_net
-    }
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        [$inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $output_net}]
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return ${inst_prefix}_$number
-}
 
 # Long nets over the slew or load limit
 # Each gets a buffer halfway to its loads, because repair_design left a
@@ -437,24 +382,7 @@ if {$mode eq "func" && $role eq "slow"} {
     }
 
     # Weak drivers, each buffer placed on its gate
-    foreach name $weak {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set output [$inst getFirstOutput]
-        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [llength [$net getBTerms]] > 0} {
-            continue
-        }
-        set loads [lmap iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { set iterm } else continue
-        }]
-        if {[llength $loads] == 0} {
-            continue
-        }
-        set buffer_name [add_buffer $wire_buffer isolate_buffer isolate_net $net $loads {*}[$inst getLocation]]
-        puts "eco: $name ([[$inst getMaster] getName]) isolated by $buffer_name, [llength $loads] loads"
-    }
+    isolate_drivers $weak $::env(ECO_WIRE_BUFFER) isolate eco
 }
 
 # Early clock sinks in shift

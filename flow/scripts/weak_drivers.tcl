@@ -17,9 +17,9 @@ proc has_stronger_size {cell_name} {
     return 0
 }
 
-proc weak_drivers {slack_limit slew_limit} {
+proc weak_drivers {slack_limit slew_limit path_count} {
     set names {}
-    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
         -slack_max $slack_limit]
     foreach end $ends {
         foreach pin [[$end path] pins] {
@@ -41,10 +41,38 @@ proc weak_drivers {slack_limit slew_limit} {
     return [dict keys $names]
 }
 
-proc isolate_drivers {names buffer prefix} {
+# Buffer in the database for the loads of a net
+# insert_buffer crashed after the ECO's repairs, so the buffer is made directly.
+proc add_buffer {master inst_prefix net_prefix net loads x y {type ""}} {
+    set block [ord::get_db_block]
+    set number 1
+    while {[$block findInst ${inst_prefix}_$number] ne "NULL" || [$block findNet ${net_prefix}_$number] ne "NULL"} {
+        incr number
+    }
+    set inst [odb::dbInst_create $block $master ${inst_prefix}_$number]
+    set output_net [odb::dbNet_create $block ${net_prefix}_$number]
+    if {$type ne ""} {
+        $output_net setSigType $type
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        [$inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $output_net}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return ${inst_prefix}_$number
+}
+
+# A buffer on each gate for all its loads
+proc isolate_drivers {names buffer prefix label} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
-    set number 1
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -60,23 +88,7 @@ proc isolate_drivers {names buffer prefix} {
         if {[llength $loads] == 0} {
             continue
         }
-        while {[$block findInst ${prefix}_buffer_$number] ne "NULL" || [$block findNet ${prefix}_net_$number] ne "NULL"} {
-            incr number
-        }
-        set buffer_inst [odb::dbInst_create $block $master ${prefix}_buffer_$number]
-        set output_net [odb::dbNet_create $block ${prefix}_net_$number]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $output_net
-        }
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} {
-                continue
-            }
-            [$buffer_inst findITerm [$mterm getName]] connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $output_net}]
-        }
-        $buffer_inst setLocation {*}[$inst getLocation]
-        $buffer_inst setPlacementStatus PLACED
-        puts "$prefix: $name ([[$inst getMaster] getName]) isolated by ${prefix}_buffer_$number, [llength $loads] loads"
+        set buffer_name [add_buffer $master ${prefix}_buffer ${prefix}_net $net $loads {*}[$inst getLocation]]
+        puts "$label: $name ([[$inst getMaster] getName]) isolated by $buffer_name, [llength $loads] loads"
     }
 }
