@@ -357,6 +357,7 @@ if {$mode eq "func" && $role eq "slow"} {
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     dict for {name net} $long_nets {
         set driver ""
+        set driver_inst ""
         set loads {}
         set sum_x 0
         set sum_y 0
@@ -365,12 +366,22 @@ if {$mode eq "func" && $role eq "slow"} {
             lassign [$iterm getAvgXY] found x y
             if {[$iterm isOutputSignal]} {
                 set driver [list $x $y]
+                set driver_inst [$iterm getInst]
             } elseif {$found} {
                 lappend loads $iterm
                 incr sum_x $x
                 incr sum_y $y
                 incr count
             }
+        }
+        # An output port's buffer drives the port alone and has no load to
+        # split for, so it takes the wire buffer's size instead. On run c2
+        # the out_data[30] buffer drove 0.32 pF through three rounds.
+        if {$count == 0 && $driver_inst ne "" && [llength [$net getBTerms]] > 0
+            && [plain_buffer $driver_inst] && [$driver_inst getMaster] ne $wire_buffer} {
+            puts "eco: [$driver_inst getName] ([[$driver_inst getMaster] getName]) sized to $::env(ECO_WIRE_BUFFER) for port $name"
+            $driver_inst swapMaster $wire_buffer
+            continue
         }
         if {$driver eq "" || $count == 0} {
             continue
