@@ -251,11 +251,10 @@ Status of the runs
 Every bench run named above passes on the RTL at 99313a6 under
 ``signoff run --only lock,design,bench``. The rows covered by sign-off
 timing, the clock report and the floorplan check were judged on the layout of
-run ``rc1``, the clean rebuild after its ECO (run record *Clean rebuild and
-sign-off, run rc1*). Setup, hold, crossings, clock pin slew and port skew pass
-there, and so do the clock report and the floorplan check. The clk_core skew
-in shift at the slow corner is 0.574 ns, met with clock delays that the ECO
-puts in front of the earliest registers.
+run ``c3``, release 1.1 (run record *Clean rebuild of release 1.1*). Setup,
+hold, crossings, clock pin slew and port skew pass there, and so do the clock
+report and the floorplan check. The clk_core skew in shift at the slow corner
+is 0.516 ns, met by the tree itself.
 
 A zero-delay simulation cannot show the two asynchronous cases (a falling
 ``rst_n`` inside a macro's hold window, and a ring reset that changes a held

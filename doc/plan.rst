@@ -495,22 +495,21 @@ The entry buffer stands 4 um below each clock pin. A binary spine of buf_16
 runs along the middle of the logic band to four group nodes, and each group
 feeds four columns, or eight where the fetch lanes' gate copies are dense.
 Below a column node the registers, memories and clock gates hang at four
-levels, each buffer sized for about 0.18 ns at its load and driving at most
-eight pins. Every clock gate, the clk_half and clk_quarter gates included, is
-copied for each group of at most 64 registers within 500 um, and each copy
-drives one buffer beside it, so a gated branch has as many stages as a free
-one. The ring mux stands at the median of the ring registers and takes
-clk_core in shift one spine level above the column drivers, which makes up
-for the mux and the sparse ring tree. The ring registers spread along most
-of the strip, and the tree's far branches arrive about 0.25 ns after its near
-ones, so in shift, where clk_core takes the ring tree too, the timing ECO puts
-one more buffer in front of the earliest registers of each leaf net. On the
-routed layout of run ``rc1``, with extracted parasitics, clk_core reaches its
-registers and memories in 1.703 to 2.236 ns at the slow corner (0.533 ns of
-skew) and in 0.803 to 1.036 ns at the fast corner, and the divided clocks'
-mean arrivals are within 21 ps of clk_core's. In shift at the slow corner
-clk_core reaches every register in 1.703 to 2.277 ns (0.574 ns of skew), and
-the ring tree alone spreads 0.561 ns.
+levels, each stage taking the smallest buffer whose delay at its load lies
+within 15 ps of the best match to 0.18 ns, and driving at most eight pins.
+Every clock gate, the clk_half and clk_quarter gates included, is copied for
+each group of at most 64 registers within 500 um, and each copy drives one
+buffer beside it, so a gated branch has as many stages as a free one. The
+ring registers spread along 2.2 mm of the strip, so the ring mux stands in
+the middle of their box and feeds, through a buf_8 and a buf_16 beside it,
+one buffer in the middle of each half. In shift it takes clk_core from the
+first spine edge on its side, ahead of the edge's repeater, which pays for
+that extra stage. On the routed layout of run ``c3``, with extracted
+parasitics, clk_core reaches its registers and memories in 1.669 to 2.185 ns
+at the slow corner (0.516 ns of skew) and in 0.783 to 1.015 ns at the fast
+corner, and in shift at the slow corner it reaches every register in the
+same 1.669 to 2.185 ns, with the ring tree at 1.673 to 2.120 ns. The timing
+ECO adds no clock delay there.
 
 Synchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~

@@ -246,6 +246,51 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.448
+   * - ``x1``, hold one corner a session, on ``rc1``'s placement and tree (f194253's hold step)
+     - 99313a6
+     - global route
+     - -0.006
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - ``c1``, clean clone of f194253 (hold, weak drivers, stage sizing), stopped in its first ECO round
+     - 99313a6
+     - routed, filled, streamed
+     - -1.589
+     - -19.88
+     - +0.021 (shift fast)
+     - 0
+     - 0
+     - not read
+   * - ``c2``, clean clone of ef27f90 (and the ring tree in two halves), before the ECO
+     - 99313a6
+     - routed, filled, streamed
+     - -0.713
+     - -9.08
+     - +0.015 (shift fast)
+     - 0
+     - 0
+     - not read
+   * - ``c2`` after three ECO rounds, whole sign-off (electrical failed on one port buffer)
+     - 99313a6
+     - routed, filled, streamed
+     - +0.082
+     - 0
+     - +0.045 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.389
+   * - ``c3``, clean clone of f19c4f4 brought to 3d12396 before its ECO, after two ECO rounds, whole sign-off (release 1.1)
+     - 99313a6
+     - routed, filled, streamed
+     - +0.037
+     - 0
+     - +0.041 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.389
 
 Records
 -------
@@ -279,3 +324,15 @@ Records
   from a clean checkout that repeated it.
 - *Slack by clock domain pair, run rc1*: written by ``make domain-slack``
   from the final database.
+- *Hold repair one corner at a time*: why the tree stage bought 2,864 hold
+  buffers, the tool's own paths, and the four one-corner sessions.
+- *Weak drivers buffered before routing*: the calibration of the rule on
+  ``rc1`` and setup before the ECO in run ``c2``.
+- *Ring tree, stage sizing and clock slew*: the trials on ``rc1``'s
+  placement, the tree of ``c2`` and the clock pins still over 150 ps.
+- *Power by unit, runs rc1 and c3*: where the clock and register power sits,
+  what the flow recovered and what RTL clock gating could.
+- *Clean rebuild of release 1.1*: runs ``c2`` and ``c3`` from clean checkouts,
+  sign-off, the project's scripts and the figures against ``rc1``.
+- *Slack by clock domain pair, run c3*: written by ``make domain-slack``
+  from the final database of release 1.1.

@@ -11,21 +11,20 @@ functional and a scan shift mode.
 
 ![Routed layout](runs/final.png)
 
-The design is **not signed off**. Its final database is run `rc1`, a rebuild
-from a clean checkout (flow variant `base`, ECO variant `base_eco`), which
-one `make signoff` from a clean checkout of the release commit repeated
-exactly (run `rc2`).
-The whole sign-off of it, `signoff run signoff/spr_slice.toml -D layout=base_eco`, ends in
-SIGNOFF OPEN. Every timing, electrical, physical and logic check passes,
-and the one open item is the mutant score, 25 of 30 against 26, listed in
-signoff/pending. The project's own scripts pass on the same database.
+The design is **not signed off**. Its final database is run `c3`, release
+1.1, built by `make signoff` from a clean checkout that was brought to the
+ECO's last fix before the ECO began (flow variant `base`, ECO variant
+`base_eco`). The whole sign-off of it ends in SIGNOFF OPEN: every
+timing, electrical, physical and logic check passes, and the one open item is
+the mutant score, 25 of 30 against 26, listed in signoff/pending. The
+project's own scripts pass on the same database.
 
 ## Targets and results
 
-Figures come from run `rc1` (RTL at 99313a6, flow stages up to GDS at
-2d53bd5, ECO and scripts at 17ca707): its whole sign-off with `--record`
-(runs/signoff.csv) and the project's scripts as `make signoff` ran them. Bench figures are
-sign-off's bench on the same RTL.
+Figures come from run `c3` (RTL at 99313a6, flow at f19c4f4, ECO at
+3d12396): its whole sign-off with `--record` (runs/signoff.csv) and the
+project's scripts as `make signoff` ran them. Bench figures are sign-off's
+bench on the same RTL.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -33,27 +32,28 @@ sign-off's bench on the same RTL.
 | line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 21 | sign-off bench, `workload` and `phases` |
 | throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh | bench `workload` |
 | div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4, first beats 20 to 23 cycles | bench `div_sync`, record *div_sync realignment in RTL simulation* |
-| slack per clock-domain pair | both corners, both modes | every pair timed, none negative | `make domain-slack`, record *Slack by clock domain pair, run rc1* |
-| setup, func, slow corner | not negative | +0.068 ns | `rc1`, sign-off |
-| hold, both modes, every corner | not negative | +0.040 ns (shift, fast) | `rc1`, sign-off |
-| insertion delay per functional clock, slow | at most 2.7 ns | 2.236 ns latest in func, 2.277 ns in shift | `rc1`, `make clock-report` |
-| insertion delay per functional clock, fast | at most 2.7 ns | 1.036 ns latest in func, 1.107 ns in shift | `rc1`, `make clock-report` |
-| clk_core skew, func, slow | at most 0.6 ns | 0.533 ns | `rc1`, `make clock-report` |
-| clk_core skew, shift, slow | at most 0.6 ns | 0.574 ns | `rc1`, `make clock-report` |
-| divided clocks against clk_core, slow | at most 0.6 ns | 0.506 ns (clk_half), 0.427 ns (clk_quarter) | `rc1`, `make clock-report` |
-| clock pin slew at typical | at most 150 ps | 75.0 ps | `rc1`, sign-off |
-| slew, load and fanout | Liberty and SDC limits | no pin over | `rc1`, sign-off |
-| DRC, LVS, antennas | clean | pass (main rules) | `rc1`, sign-off |
-| IR drop per rail | at most 3% | 0.151% on VDD, 0.081% on VSS | `rc1`, sign-off |
-| power | recorded | 54.7 mW on the workload at typical | `rc1`, sign-off |
-| equivalence with synthesis and with the RTL | proved | pass, with 151 filter compare points checked by 20,000 random cycles rather than proved | `rc1`, sign-off |
-| core utilization and regional density | 53% outline, 65% after growth | 58.1% at placement, worst region 0.54 (0.65 after growth) | `rc1`, `make check-floorplan` |
+| slack per clock-domain pair | both corners, both modes | every pair timed, none negative | `make domain-slack`, record *Slack by clock domain pair, run c3* |
+| setup, func, slow corner | not negative | +0.037 ns | `c3`, sign-off |
+| hold, both modes, every corner | not negative | +0.041 ns (shift, fast) | `c3`, sign-off |
+| insertion delay per functional clock, slow | at most 2.7 ns | 2.185 ns latest in func and in shift | `c3`, `make clock-report` |
+| insertion delay per functional clock, fast | at most 2.7 ns | 1.015 ns latest in func and in shift | `c3`, `make clock-report` |
+| clk_core skew, func, slow | at most 0.6 ns | 0.516 ns | `c3`, `make clock-report` |
+| clk_core skew, shift, slow | at most 0.6 ns | 0.516 ns, no ECO clock delays | `c3`, `make clock-report` |
+| divided clocks against clk_core, slow | at most 0.6 ns | 0.502 ns (clk_half), 0.408 ns (clk_quarter) | `c3`, `make clock-report` |
+| clock pin slew at typical | at most 150 ps | 81.2 ps | `c3`, sign-off |
+| slew, load and fanout | Liberty and SDC limits | no pin over | `c3`, sign-off |
+| DRC, LVS, antennas | clean | pass (main rules) | `c3`, sign-off |
+| IR drop per rail | at most 3% | 0.084% | `c3`, sign-off |
+| power | at most 53.5 mW (release 1.1) | 51.6 mW on the workload at typical | `c3`, sign-off |
+| equivalence with synthesis and with the RTL | proved | pass, with 144 filter compare points checked by 20,000 random cycles rather than proved | `c3`, sign-off |
+| core utilization and regional density | 53% outline, 65% after growth | 58.1% at placement, worst region 0.54 (0.65 after growth) | `c3`, `make check-floorplan` |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
 | mutants caught | 26 of 30 | 25 of 30 | sign-off mutants |
-| scan chains | eight, shifted through | eight chains of 11,021 flops, no mismatch | `rc1`, `make scan-shift` |
-| control outputs after reset | never unknown | no unknown output | `rc1`, `make reset-xcheck` |
-| hand-off views | written and consistent | every port within 0.1 ps of the block's constraints, latencies within 1 ps of the clock report | `rc1`, `make handoff-check` |
-| cell count | about 54,000 logic cells (limit 64,000) | 54,266 at synthesis, 71,652 in the layout | `rc1`, sign-off size |
+| scan chains | eight, shifted through | eight chains of 11,021 flops, no mismatch | `c3`, `make scan-shift` |
+| control outputs after reset | never unknown | no unknown output | `c3`, `make reset-xcheck` |
+| hand-off views | written and consistent | every port within 0.1 ps of the block's constraints, latencies within 1 ps of the clock report | `c3`, `make handoff-check` |
+| cell count | about 54,000 logic cells (limit 64,000); at most 69,500 in the layout (release 1.1) | 54,266 at synthesis, 68,483 in the layout | `c3`, sign-off size |
+| cell area | at most 1,415,000 um2 (release 1.1) | 1,388,644 um2 | `c3`, sign-off |
 
 ## What is open
 
@@ -67,13 +67,18 @@ sign-off's bench on the same RTL.
   minimum-length ring reset is shorter than the core's handshake, and the
   design then reports a wrong last-finished address. The bench does not check
   that case, which lies outside the specification.
-- The flow inserts about 2,100 hold buffers on scan inputs after the clock
-  tree (run `g3`, reproduced by `rc1`), because with both corners in one
-  session the divided clocks take the slow corner's latency at the fast one.
-  One corner at a time the tree has no such hold miss.
-- The ring tree spreads 0.561 ns in shift at the slow corner. The clk_core
-  skew in shift is met by clock delays that the ECO adds in front of the
-  earliest registers, not by the tree builder.
+- At the slow corner, 12 clock-tree pins of the final layout read more than
+  150 ps of slew (worst 0.194 ns, none at the fast corner), on the ring
+  halves' repeaters, the spine edge to the ring mux, one column driver and
+  the entry net. The plan budgets 150 ps there, so the limit is not yet
+  written into the constraints. Sign-off's own clock-pin slew at typical
+  passes (record *Ring tree, stage sizing and clock slew*).
+- The routed layout still reads -0.713 ns of setup before the ECO, and the
+  ECO needs its rounds to close it. The worst path runs through fanout
+  buffers of the smallest size that the estimates before routing read as
+  fast enough (record *Weak drivers buffered before routing*).
+- Clock gating in the RTL, which holds most of the remaining power, was not
+  attempted (record *Power by unit, runs rc1 and c3*).
 - In shift, the constraints' hold exception from `rst_n` and `ring_rst_n`
   rests on the test protocol, which holds both resets high while `scan_en` is
   high. No check enforces it. In func mode `make check-reset-inputs` shows
@@ -81,26 +86,55 @@ sign-off's bench on the same RTL.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded
   from coverage with its reason.
 
+## Release 1.1
+
+Release 1.1 is the same RTL (99313a6) and the same placement as 1.0, with
+area and power recovered in the flow:
+
+- Hold is repaired after the tree in four sessions of one corner and mode
+  each. The tree and global-route stages, which load both corners, had bought
+  about 2,800 hold buffers for misses that sign-off does not see (record *Hold
+  repair one corner at a time*).
+- The ring tree is built in two halves around the middle of its registers,
+  and the tree meets the shift skew itself, so the ECO adds no clock delay
+  buffers. Each tree stage takes the smallest buffer within 15 ps of the best
+  delay (record *Ring tree, stage sizing and clock slew*).
+- Gates with no stronger size that drive long wires are buffered before
+  routing (record *Weak drivers buffered before routing*).
+- The ECO sizes up an output port's buffer over its load limit.
+
+| figure | 1.0 (`rc1`) | 1.1 (`c3`) | target of 1.1 |
+| --- | --- | --- | --- |
+| standard cells in the layout, fill and taps aside | 71,652 | 68,483 | at most 69,500 |
+| hold buffers in the layout | 2,943 | 39 | reported; each repairs a real miss at the fast corner within the 0.05 ns margin |
+| cell area (sign-off `cell_area_um2`) | 1,448,377 um2 | 1,388,644 um2 | at most 1,415,000 um2 |
+| power on the workload at typical | 54.7 mW | 51.6 mW | at most 53.5 mW |
+| setup, func, slow | +0.068 ns | +0.037 ns | not negative |
+| worst hold | +0.040 ns | +0.041 ns | not negative |
+| clk_core skew in shift, slow | 0.574 ns after 137 ECO clock delays | 0.516 ns, none | at most 0.6 ns |
+
+Every target of the table is met, and every check that 1.0 met is met by
+1.1 (record *Clean rebuild of release 1.1*).
+
+Its verdict is SIGNOFF OPEN, with the mutant score as the one open item, so
+the block is not signed off. Its flow, constraints and RTL are those of
+commit 3d12396, and later commits change records and documents only. Run
+`c3`, a fresh clone of f19c4f4 brought to 3d12396 (which changes only the
+ECO script) before its ECO, ran `make signoff` end to end in 132 minutes, on
+a machine shared with run `c2` for its first 80 minutes. Its sign-off failed
+only on the record check, because runs/signoff.csv still held 1.0's figures.
+The whole sign-off run again on the same database with `--record` ended in
+SIGNOFF OPEN with 28 checks passed and only the mutants open. A `make
+signoff` from a clean checkout of 3d12396 or a later commit, which would show
+the record check passing in one run, has not been run yet.
+
 ## Release 1.0
 
-Release 1.0 of `spr_slice` is the slice described above, handed over as GDS
-with the memories merged, a LEF abstract, Liberty models for each mode and
-corner with the clock latencies as built, the netlist, SPEF at each corner,
-standalone SDC files for each mode and corner, and the pin order
-(`make handoff`, doc/integration.rst).
-
-Its sign-off verdict is SIGNOFF OPEN, so the block is not signed off. The
-layout of run `rc1` meets every timing, electrical, physical and logic check
-in both modes at every corner (setup +0.068 ns, hold +0.040 ns, clk_core skew
-0.574 ns in shift), and the project's scripts pass on it. The mutant score,
-25 of 30 against 26, is open with its reasons in signoff/pending, and
-`signoff run --release` was therefore not run.
-
-The release commit is a1c3a33. `make signoff` in a fresh clone of it, with
-an empty build folder, ran end to end in 121 minutes (run `rc2`) and gave the
-same database and figures as `rc1` and SIGNOFF OPEN with only the mutants
-open. Both runs are recorded in *Clean rebuild and sign-off, run rc1* under
-runs/. Later commits change records and documents only.
+Release 1.0 is commit a1c3a33, whose final database was run `rc1` (54.7 mW,
+71,652 cells, 1,448,377 um2, setup +0.068 ns, hold +0.040 ns). It rebuilds
+from a clean clone of that commit with `make signoff`, which took 121 minutes
+for run `rc2` and gave the same database and figures as `rc1` (record *Clean
+rebuild and sign-off, run rc1*).
 
 ## Layout of the repository
 
@@ -127,7 +161,7 @@ the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 `make signoff` builds the layout from a clean checkout to GDS, runs the ECO
 rounds (`make eco`), the whole `signoff` run and the project's own scripts (floorplan check, clock report, slack per domain
 pair, scan shift, reset check, hand-off views and their cross-check), and fails
-if any of them fails. For run `rc2` it took 121 minutes, with placement on
+if any of them fails. For run `c3` it took 132 minutes, with placement on
 four threads and routing on eight. A flow variant other than `base` is chosen with
 `FLOW_VARIANT=NAME`, and sign-off then reads `-D layout=NAME_eco`.
 
@@ -138,7 +172,8 @@ make check
 ```
 
 This regenerates the test cases and compares them with the committed ones,
-runs the two reset checks and the divider proof with their bad cases, runs
+runs the two reset checks, the divider proof and the power-by-unit table
+with their bad cases, runs
 `signoff` on the lock, design, testbench, coverage and mutants beside the
 flow, takes the flow through global placement with its constraint, macro and
 supply checks on a legalized copy, runs `signoff --early` on the global
