@@ -15,34 +15,41 @@ memories over an 8-bit ring on clk_ring that passes through both slices in
 turn. The behaviour is given in *Tucuman-SPR slice: specification* and the
 ports in *Tucuman-SPR slice: interface*.
 
-The figures below come from run ``rc1``, the final database, unless another
-run is named. Run ``rc1`` rebuilt the block from an empty build folder (flow
-variant ``base``, flow stages up to GDS at commit 2d53bd5) and reproduced the
-placement and routing of run ``g3`` exactly, with the same HPWL, 8,915,700 um
-of wire and 620,053 vias. ``make signoff`` at commit 17ca707 then ran the
-timing ECO on it (flow variant ``base_eco``). Clock figures are from the
-clock report of the ECO database, latencies from its hand-off models, and
-power, IR drop, DRC and LVS from its whole sign-off.
+The figures below come from run ``c3``, the final database of release 1.1,
+unless another run is named. Run ``c3`` rebuilt the block from an empty build
+folder (flow variant ``base``, flow stages up to GDS from a fresh clone at
+commit f19c4f4). The RTL, constraints and pins are those of release 1.0, and
+the placed database of ``c3`` is the same as that of run ``rc1`` byte for
+byte. Before the ECO the clone was brought to commit 3d12396, which changes
+only the ECO script, and ``make signoff`` then ran the timing ECO on the
+routed layout (flow variant ``base_eco``). The final database holds
+8,812,132 um of wire and 604,760 vias. Clock figures are from the clock
+report of the ECO database, latencies from its hand-off models, and power,
+IR drop, DRC and LVS from its whole sign-off.
 
-The ECO repaired in two rounds and met every timing figure at the third
-round's measurement. It puts a buffer after weak gates that drive long wires
-on near-failing paths (158 buffers in ``rc1``), which closes setup in func at
-the slow corner. It also delays the earliest clock sinks in shift, as
-described under Clocks. Each round ends by routing every clock net of the
-wide rule again as a whole.
+Since release 1.1 the tree stage puts a buffer after weak gates that drive
+long wires on near-failing paths, and it buffered 226 of them in ``c3``
+before routing. The ECO then repaired in two rounds and met every timing
+figure at the third round's measurement. It buffered 45 more such gates (30
+and 15 in its two rounds), where the ECO of ``rc1`` had buffered 158, and it
+sized the ``out_data[30]`` port buffer (``output135``) up to
+``sg13g2_buf_4``. Its clock delay step, described under Clocks, placed no
+buffer in ``c3``. Each round ends by routing every clock net of the wide rule
+again as a whole.
 
-The whole sign-off of ``rc1`` ends in SIGNOFF OPEN, so the block is not
+The whole sign-off of ``c3`` ends in SIGNOFF OPEN, so the block is not
 signed off. Every check passes or does not apply except the mutant score,
 which is 83.3% (25 of 30 mutants caught) against the specification's 85%.
 Setup and hold are met in both modes at every corner. The worst setup slack
-is +0.068 ns in func at the slow corner and the worst hold slack +0.040 ns in
+is +0.037 ns in func at the slow corner and the worst hold slack +0.041 ns in
 shift at the fast corner. That verdict is from a second run of the whole
-sign-off on the same database, made with the stale pending rows removed. The
-run inside ``make signoff`` ended in SIGNOFF FAIL on the pending setup row of
-``g3``, under which nothing fails any more, and on its record check against
-the figures recorded for ``g3``. The project's own checks in ``make
-signoff`` (floorplan, clock report, domain slack, scan shift, reset X check,
-hand-off and hand-off check) all pass on ``rc1``.
+sign-off on the same database, made with ``--record``, which gives the same
+figures and writes them as the recorded ones. The run inside ``make
+signoff`` ended in SIGNOFF FAIL on its record check alone, because the
+recorded figures were still those of ``rc1`` (cell area, power and excepted
+endpoints). The project's own checks in ``make signoff`` (floorplan, clock
+report, domain slack, scan shift, reset X check, hand-off and hand-off check)
+all pass on ``c3``.
 
 Placement and pins
 ------------------
@@ -61,7 +68,7 @@ above the gap column between the red and green memories, so that each entry
 buffer is placed within a few microns of its pin rather than 420 um below a
 memory.
 
-.. list-table:: Pin order, west to east on the north and south edges, south to north on the west and east edges (rc1)
+.. list-table:: Pin order, west to east on the north and south edges, south to north on the west and east edges (c3)
    :header-rows: 1
 
    * - edge
@@ -108,9 +115,11 @@ The full list is doc/pins.csv, one row for each pin with its edge, its place
 in the walk along that edge, its direction, layer and centre. ``make
 pin-list`` writes it from the placed database with
 scripts/write_pin_list.tcl, and it must not be edited by hand. The committed
-list was written from the placed database of ``rc1``. The pin list that ``make handoff`` writes from the routed
-database of ``rc1`` is the same row for row, and ``make handoff-check`` finds
-all 181 signal pins and both supplies of the list in the LEF and the netlist.
+list was written from the placed database of ``rc1``, which is also that of
+``c3``. The pin list that ``make handoff`` writes from the routed database of
+``c3`` is the same row for row, and only its header line, which names the
+database, differs. ``make handoff-check`` finds all 181 signal pins and both
+supplies of the list in the LEF and the netlist of ``c3``.
 
 Keep-outs and routing layers
 ----------------------------
@@ -122,8 +131,8 @@ and TopMetal2 is left free for the chip's supply grid and long routes. The
 LEF abstract obstructs the shapes that the block draws on each layer, merged
 into rectangles, and leaves gaps between them. A chip router that reads the
 abstract should therefore be given a routing blockage on Metal1 to TopMetal1
-over the outline. In ``rc1`` the block draws 28.1 mm of TopMetal1 signal wire
-(601 segments in the hand-off GDS) and nothing on TopMetal2.
+over the outline. In ``c3`` the block draws 24.1 mm of TopMetal1 signal wire
+(526 segments in the hand-off GDS) and nothing on TopMetal2.
 
 The 40 um halos around the memories are inside the block and need nothing
 from the chip. The core sits 10 um inside the die edge and only the pins
@@ -134,7 +143,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supply pins. They are the TopMetal1
 straps of its grid, 2.2 um wide, running north to south at a pitch of 75.6 um
-for each net, with VDD and VSS alternating 37.8 um apart. The ``rc1`` abstract
+for each net, with VDD and VSS alternating 37.8 um apart. The ``c3`` abstract
 has 70 VDD and 71 VSS straps, each from about y = 11 um to y = 1074 um. The
 chip's TopMetal2 grid should cross every strap with vias over its full height.
 Below the straps, Metal1 rails feed the cells and Metal5 straps cross the
@@ -143,25 +152,25 @@ memories' Metal4 supply pins.
 Static IR drop must stay within 3% on each rail, counted from the supply pad
 to the cell. Because the drops of the chip grid and of the block add, we ask
 the chip to reserve 0.5% of each rail for the block, which leaves 2.5% for the
-path from the pads to the TopMetal1 straps. The whole sign-off of ``rc1``
+path from the pads to the TopMetal1 straps. The whole sign-off of ``c3``
 gives the drop inside the block with the straps held at the supply, and the
 power on its workload run in func at the typical corner:
 
-.. list-table:: Supply figures of rc1
+.. list-table:: Supply figures of c3
    :header-rows: 1
 
    * - figure
      - value
    * - static drop on ``VDD``
-     - 1.81 mV (0.151%)
+     - 1.00 mV (0.084%)
    * - static drop on ``VSS``
-     - 0.98 mV (0.081%)
+     - 0.939 mV (0.078%)
    * - total power
-     - 54.7 mW (about 46 mA at 1.2 V)
+     - 51.6 mW (about 43 mA at 1.2 V)
    * - clock network
-     - 22.1 mW
+     - 19.3 mW
    * - leakage
-     - 0.025 mW
+     - 0.023 mW
 
 Both drops are well inside the 0.5% reserved for the block. The activity
 comes from a simulation without cell delays, so glitch power is not
@@ -199,7 +208,7 @@ driver outside it and no on-chip variation. The input registers of every
 memory launch on the falling edge, so clk_core has a second pair of arcs from
 the falling edge of the pin.
 
-.. list-table:: Insertion delay in the models of rc1, ns
+.. list-table:: Insertion delay in the models of c3, ns
    :header-rows: 1
 
    * - clock and edge
@@ -210,49 +219,54 @@ the falling edge of the pin.
      - fast, earliest
      - fast, latest
    * - ``clk_core``, rising
-     - 1.709
-     - 2.045
-     - 1.141
-     - 1.356
-     - 0.814
-     - 0.956
+     - 1.671
+     - 1.986
+     - 1.110
+     - 1.320
+     - 0.792
+     - 0.934
    * - ``clk_core``, falling
-     - 1.662
-     - 1.970
-     - 1.127
-     - 1.317
-     - 0.801
-     - 0.933
+     - 1.707
+     - 2.009
+     - 1.145
+     - 1.335
+     - 0.809
+     - 0.940
    * - ``clk_ring``, rising
-     - 1.420
-     - 1.781
-     - 0.899
-     - 1.197
-     - 0.606
-     - 0.848
+     - 1.368
+     - 1.626
+     - 0.860
+     - 1.033
+     - 0.579
+     - 0.701
    * - ``clk_core`` in shift, rising
-     - 1.709
-     - 2.084
-     - 1.116
-     - 1.417
-     - 0.780
-     - 1.023
+     - 1.671
+     - 1.986
+     - 1.076
+     - 1.320
+     - 0.748
+     - 0.934
    * - ``clk_core`` in shift, falling
-     - 1.643
-     - 2.061
-     - 1.087
-     - 1.414
-     - 0.762
-     - 1.022
+     - 1.707
+     - 2.009
+     - 1.145
+     - 1.335
+     - 0.809
+     - 0.940
 
-The first three rows are from the func models. In shift the ring registers
-join clk_core through the ring mux and arrive later than the core tree's
-registers, so the shift models reach further on clk_core than the func models.
+The first three rows are from the func models. The falling rows give the
+arrival at the clock pins of the falling-edge registers, which the model
+carries as negative-unate arcs. In shift the ring registers join clk_core
+through the ring mux. They arrive within the core tree's span at the slow
+corner, and at the typical and fast corners a ring register is reached first
+(the ring reset register, in the fast clock report), so the shift models
+differ from the func models only in the earliest rising figure at those two
+corners.
 
 The clock report (scripts/clock_report.sh) measures the same trees with the
 SDC's port driver and 5% on-chip variation:
 
-.. list-table:: Clock report of rc1, func mode unless noted, ns
+.. list-table:: Clock report of c3, func mode unless noted, ns
    :header-rows: 1
 
    * - clock
@@ -261,76 +275,83 @@ SDC's port driver and 5% on-chip variation:
      - fast, earliest to latest
      - fast, skew
    * - ``clk_core``
-     - 1.703 to 2.236
-     - 0.533
-     - 0.803 to 1.036
-     - 0.233
+     - 1.669 to 2.185
+     - 0.516
+     - 0.783 to 1.015
+     - 0.232
    * - ``clk_half``
-     - 1.730 to 2.069
-     - 0.340
-     - 0.808 to 0.975
-     - 0.167
+     - 1.724 to 2.171
+     - 0.447
+     - 0.802 to 0.995
+     - 0.194
    * - ``clk_quarter``
-     - 1.809 to 2.077
-     - 0.268
-     - 0.843 to 0.958
+     - 1.777 to 2.042
+     - 0.264
+     - 0.818 to 0.933
      - 0.115
    * - ``clk_ring``
-     - 1.429 to 1.958
-     - 0.529
-     - 0.606 to 0.923
-     - 0.318
+     - 1.381 to 1.797
+     - 0.416
+     - 0.580 to 0.769
+     - 0.189
    * - ``clk_core`` in shift, ring registers included
-     - 1.703 to 2.277
-     - 0.574
-     - 0.771 to 1.107
-     - 0.336
+     - 1.669 to 2.185
+     - 0.516
+     - 0.740 to 1.015
+     - 0.275
    * - ``clk_core`` to ``clk_half``, worst spread
      -
-     - 0.506
+     - 0.502
      -
-     - 0.229
+     - 0.214
    * - ``clk_core`` to ``clk_quarter``, worst spread
      -
-     - 0.427
+     - 0.408
      -
-     - 0.194
+     - 0.198
    * - core tree to ring tree in shift, worst spread
      -
-     - 0.574
+     - 0.512
      -
-     - 0.304
+     - 0.275
 
 Every clock meets the specification's insertion target of 2.7 ns in both
-modes at both corners, and the latest register is reached at 2.277 ns. The
+modes at both corners, and the latest register is reached at 2.185 ns. The
 skew limit of 0.6 ns is met in both modes at both corners, and the report
-lists no item over a limit. The closest case is clk_core in shift at the slow
-corner. With ``scan_mode`` at 1 the ring registers join clk_core through the
-ring mux, and the latest of them (``u_ring.command_data[36]``) is reached at
-2.277 ns while the clock pin of the mesh memory
-(``u_position.u_mesh_ram.u_macro``) is reached at 1.703 ns, which gives
-0.574 ns both as the skew of clk_core and as the spread between the core tree
-and the ring tree.
+lists no item over a limit. The closest case is clk_core at the slow corner,
+at 0.516 ns in both modes. The latest register is a falling-edge input
+register of a memory (``u_window.u_ram_blue_odd.address_q[4]``), reached at
+2.185 ns, and the earliest is a filter register
+(``u_filter.horizontal_slices[2][25]``), reached at 1.669 ns. With
+``scan_mode`` at 1 the ring registers join clk_core through the ring mux and
+arrive from 1.673 to 2.120 ns, inside that span, so the spread between the
+core tree and the ring tree is 0.512 ns.
 
-Run ``g3`` missed that limit in shift at the slow corner, at 0.619 ns. The ECO
-now measures the clk_core arrivals in shift at the slow corner, and every
+The ECO measures the clk_core arrivals in shift at the slow corner, and every
 register reached more than 0.56 ns before the latest one is moved behind one
 more buffer, placed among the early registers of its leaf net. The memories
-keep their clock, because their read path limits setup. In ``rc1`` the ECO
-placed 137 of these buffers. They are in the tree in func as well, where the
-earliest clk_core arrival is now also the mesh memory's 1.703 ns.
+keep their clock, because their read path limits setup. Run ``rc1`` needed
+137 of these buffers to meet the skew limit in shift. Since release 1.1 the
+ring mux stands in the middle of the ring registers and drives each half of
+them through its own branch, so the tree meets the limit itself. In ``c3``
+the ECO read 1.677 to 2.166 ns in its first round and 1.672 to 2.166 ns in
+its second, found no register below 1.606 ns and placed no clock delay
+buffer.
 
-The worst slew on the 20,840 pins of the trees is 0.459 ns, at the slow corner
-on the input of the tree buffer ``clock_tree_1809``, and 22 pins are above
-0.150 ns. The SDC sets no clock-path slew limit.
+The worst slew on the 20,599 pins of the trees is 0.194 ns, at the slow corner
+on the input of the tree buffer ``clock_tree_1826``, and 12 pins are above
+0.150 ns. At the fast corner none is, and the worst is 0.111 ns. The SDC sets
+no clock-path slew limit.
 
 The report and the models agree once the derate and the driver are added. At
-the slow corner the report gives 2.236 ns for the latest clk_core register.
-The model's 2.045 ns derated by 5% is 2.147 ns, and the ``sg13g2_buf_2``
-driver at the pin adds 0.089 ns, which gives 2.236 ns. ``make handoff-check``
-holds every model latency to the report in this way, within 50 ps. In ``rc1``
-every latency it compares is within 1 ps, and each is taken from the
-rising-edge arc.
+the slow corner the report gives 2.185 ns for the latest clk_core register,
+which launches on the falling edge. The model's falling-edge arc of 2.009 ns
+derated by 5% is 2.109 ns, and the ``sg13g2_buf_2`` driver at the pin adds
+0.076 ns to a falling edge, which gives 2.185 ns. ``make handoff-check``
+holds every model latency to the report in this way, within 50 ps. In ``c3``
+every latency it compares is within 1 ps. Six of the twelve are matched on
+the falling-edge arc, the latest clk_core at both corners and in both modes
+among them, and the rest on the rising-edge arc.
 
 div_sync and the phase at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,10 +369,10 @@ the chip gives at most one pulse in any 1,100 clk_core cycles.
 At the boundary, a port on a divided clock is timed against that clock's
 rising edge, which is a clk_core rising edge seen at the mean arrival of the
 divided clock's registers. Because the gates sit on the clk_core tree, that
-arrival is close to clk_core's. In the ``rc1`` clock report the mean
-arrival of clk_half is 0.021 ns earlier than clk_core's and that of
-clk_quarter 0.006 ns later at the slow corner. At the fast corner clk_half is
-0.013 ns earlier and clk_quarter 0.005 ns earlier.
+arrival is close to clk_core's. In the ``c3`` clock report the mean
+arrival of clk_half is 0.010 ns earlier than clk_core's and that of
+clk_quarter 0.016 ns earlier at the slow corner. At the fast corner clk_half
+is 0.007 ns earlier and clk_quarter 0.014 ns earlier.
 
 Resets
 ------
@@ -460,19 +481,20 @@ register, which lies between the early and late arrivals, so the hand-off
 script reads it from the port's own setup or hold check. Because the
 arrivals differ by corner, each corner has its own file.
 
-At the slow corner of ``rc1`` the clk_core reference register is reached at
-1.8260 ns early and 2.0182 ns late, so ``div_sync`` has input delays of
-1.8260 and 6.2182 ns. The clk_half reference register is reached 0.2082 ns
-early and 0.2302 ns late after its gate copy, and the capture latency of the
+At the slow corner of ``c3`` the clk_core reference register is reached at
+1.8376 ns early and 2.0311 ns late, so ``div_sync`` has input delays of
+1.8376 and 6.2311 ns. The clk_half reference register is reached 0.2310 ns
+early and 0.2553 ns late after its gate copy, and the capture latency of the
 setup check at ``pix_ready`` turns its 7.4 ns budget into an output delay of
-7.1761 ns.
+7.1540 ns.
 
 ``make handoff`` reads each resolved SDC back in a session of its own, and
 ``make handoff-check`` holds every port's setup and hold slack to the one the
-block's constraints give, within 5 ps. In ``rc1`` every port agrees within
+block's constraints give, within 5 ps. In ``c3`` every port agrees within
 0.1 ps in both modes at every corner. At ``pix_ready`` in func at the slow
-corner, for example, both give 7.5467 ns of setup slack, and the hold slack
-is 2.4819 ns with the hand-off SDC against 2.4820 ns with the block's
+corner, for example, both give 9.4283 ns of setup slack and 0.7396 ns of
+hold slack. The largest difference there is at ``ring_in[2]``, whose setup
+slack is 24.6837 ns with the hand-off SDC against 24.6836 ns with the block's
 constraints.
 
 Start-up
@@ -521,7 +543,7 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into build/handoff,
 and ``make handoff-check`` compares them with each other and with the clock
-report of the same database. For ``rc1`` both ran in ``make signoff`` on the
+report of the same database. For ``c3`` both ran in ``make signoff`` on the
 ECO database. The check finds the pins, the port slacks and the clock
 latencies in agreement and ends with ``check_handoff: pins, constraints and
 clock latencies agree``.
@@ -557,10 +579,10 @@ registers and their arrivals in its first lines.
 The kit's GDS files of the two memory types define 18 cells of the same name
 differently, and the flow's merge keeps both definitions in one cell, so their
 shapes overlap. ``make handoff`` checks that every memory cell holds exactly
-its kit definitions. In ``rc1`` all 205 cells of the two memory types are as
+its kit definitions. In ``c3`` all 205 cells of the two memory types are as
 in the kit, 18 of them combined from unlike definitions. LVS and DRC in the
-whole sign-off of ``rc1`` pass with these cells. LVS compares 236,972
-instances, 71,620 nets and 183 ports and finds no open or short, and DRC runs
+whole sign-off of ``c3`` pass with these cells. LVS compares 237,148
+instances, 68,623 nets and 183 ports and finds no open or short, and DRC runs
 590 KLayout rules of the kit with no violation. Both treat the memories as
 black boxes, and DRC ran neither the kit's extra rules nor the density check.
 
@@ -585,7 +607,7 @@ Use the model of the mode being analysed. The func model has no arcs on the
 ports of clk_half and clk_quarter (``pix_data``, ``pix_valid``, ``pix_ready``,
 ``out_data``, ``out_valid``, ``out_line``), because the timer writes arcs only
 against clocks that enter at a pin, and the divided clocks are made inside the
-block. The same holds for ``scan_out[2]``, which in ``rc1`` is driven by a
+block. The same holds for ``scan_out[2]``, which in ``c3`` is driven by a
 clk_quarter register of the packer. In func those ports are held to their
 budgets in the block's sign-off, and the chip times its side against the same
 budgets. The shift model times every port against clk_core. ``scan_mode`` and
