@@ -79,6 +79,11 @@ bench on the same RTL.
   fast enough (record *Weak drivers buffered before routing*).
 - Clock gating in the RTL, which holds most of the remaining power, was not
   attempted (record *Power by unit, runs rc1 and c3*).
+- With the new tree, the hand-off constraints' `pix_ready` budget moved
+  (at the slow corner its hold slack in the standalone SDC went from 2.48 to
+  0.74 ns), and the endpoints that the reset and ring exceptions cover went
+  from 1,826 to 1,822. `make handoff-check` passes, and neither change was
+  traced further.
 - In shift, the constraints' hold exception from `rst_n` and `ring_rst_n`
   rests on the test protocol, which holds both resets high while `scan_en` is
   high. No check enforces it. In func mode `make check-reset-inputs` shows
