@@ -15,16 +15,16 @@ set ::tree_cells {}
 set ::local_nets {}
 set ::tree_count 0
 
-# Largest half perimeter of the loads of a net of height 0, 1, 2 and 3, and
-# of the registers of one clock gate copy
+# Net spans by height
 set ::tree_spans [lmap span $::env(SPR_CLOCK_SPANS) {expr {$span * $dbu}}]
 set ::gate_span [expr {$::env(SPR_CLOCK_GATE_SPAN) * $dbu}]
 set ::far_distance [expr {$::env(SPR_CLOCK_FAR) * $dbu}]
 set ::wide_nets {}
 
-# Fitted load per um of clock wire, and each buffer's delay and output
-# slew at the slow corner as intercept and slope in ns and ns/pF, read
-# from the Liberty tables at 0.1 ns of input slew
+# Wire and buffer models
+# Wire load is 0.2 fF per um. Buffer delay and output slew are given as
+# intercept and slope (ns, ns/pF), fitted to the slow Liberty tables at 0.1 ns
+# of input slew.
 set ::wire_load [expr {0.2e-3 / $dbu}]
 set ::buffer_models {
     1 {0.115 4.4 0.026 5.8}
@@ -35,16 +35,14 @@ set ::buffer_models {
 }
 set ::stage_delay $::env(SPR_CLOCK_STAGE)
 
-# The root cells are held against timing repair until here.
+# Release the root cells
 unset_dont_touch [get_cells u_clock.*.u_cell]
 
-# Falling-edge registers
-# Each takes its own inverter next to it, so the tree sees the inverter
-# inputs as sinks.
+# Falling-edge register inverters
 repair_clock_inverters
 
 # Entry buffers
-# The ports' own drivers are weak, so each pin gets a buffer within 50 um.
+# Each pin gets a buffer next to it, because the port drivers are weak.
 set core_box [$block getCoreArea]
 foreach port {clk_core clk_ring} {
     set pin_box [[$block findBTerm $port] getBBox]
@@ -74,59 +72,7 @@ proc tree_cell {size x y input_net} {
     return $output
 }
 
-# The smallest size whose delay is within the tolerance of the closest one
-# to the stage delay, with its slew within 120 ps, so that light and heavy
-# branches take about the same time
-proc stage_size {load} {
-    set errors {}
-    dict for {size model} $::buffer_models {
-        lassign $model delay delay_slope slew slew_slope
-        if {$slew + $slew_slope * $load <= 0.12} {
-            dict set errors $size [expr {abs($delay + $delay_slope * $load - $::stage_delay)}]
-        }
-    }
-    if {![dict size $errors]} {
-        return 16
-    }
-    set best_error [tcl::mathfunc::min {*}[dict values $errors]]
-    dict for {size error} $errors {
-        if {$error <= $best_error + $::env(SPR_CLOCK_STAGE_TOLERANCE)} {
-            return $size
-        }
-    }
-}
-
-proc pin_load {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "" || $pin eq "NULL"} {
-        return 0.005
-    }
-    set port [$pin liberty_port]
-    if {$port eq "NULL" || $port eq ""} {
-        return 0.005
-    }
-    return [expr {[$port capacitance NULL max] * 1e12}]
-}
-
-# Load of a net from its pins and its box
-proc net_load {net} {
-    set load 0.0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        if {![$iterm isOutputSignal]} {
-            set load [expr {$load + [pin_load $iterm]}]
-        }
-    }
-    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {$load + $length * $::wire_load}]
-}
-
-# Repeaters from (x0, y0) to (x1, y1), first upright then along the strip,
-# one for every segment length
+# Repeaters along a wire
 proc tree_wire {net x0 y0 x1 y1} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set steps [expr {max(1, int(ceil($length / double($::tree_segment))))}]
@@ -145,9 +91,9 @@ proc tree_wire {net x0 y0 x1 y1} {
     return $net
 }
 
-# Items are lists of {x y iterm height cost}. The height counts the tree
-# cells from the item's pin to its registers, and the cost is 8 to that
-# power, so that a net of height h holds a cost of 8^(h+1).
+# Item cost
+# An item is a list {x y iterm height cost}. The height counts the tree cells
+# below its pin and the cost is 8^height, so a net of height h holds 8^(h+1).
 proc item_cost {items} {
     set cost 0.0
     foreach item $items {
@@ -156,8 +102,7 @@ proc item_cost {items} {
     return $cost
 }
 
-# Split items into parts of about equal cost, across the longer side of
-# their box each time
+# Equal-cost split
 proc split_items {items parts} {
     if {$parts <= 1 || [llength $items] <= 1} {
         return [list $items]
@@ -183,7 +128,7 @@ proc split_items {items parts} {
         [split_items [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
-# Largest half perimeter among groups of items
+# Widest group span
 proc widest {groups} {
     set widest 0
     foreach items $groups {
@@ -203,9 +148,8 @@ proc box_center {items} {
 }
 
 # Local tree
-# Every item reaches the net through exactly its height less the net's in
-# buffers. Items of the net's own height join it, and the rest are split
-# among new buffers, each placed in the middle of its part.
+# Items of the net's height join it. The rest are split among new buffers,
+# one level lower, each in the middle of its part.
 proc grow {net x y items height} {
     set direct {}
     set rest {}
@@ -250,10 +194,14 @@ proc grow {net x y items height} {
         set input $net
         set child_height [expr {$height - 1}]
 
-        # A far part that needs fewer levels takes a repeater halfway, so
-        # that no net of the local tree carries a long wire.
+        # A far part with a level to spare takes a repeater halfway, to avoid
+        # a long local net.
         set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
-        if {$distance > $::far_distance && $child_height > [part_height $part]} {
+        set part_height [height_for [item_cost $part]]
+        foreach item $part {
+            set part_height [expr {max($part_height, [lindex $item 3])}]
+        }
+        if {$distance > $::far_distance && $child_height > $part_height} {
             set input [tree_cell 16 [expr {($x + $child_x) / 2.0}] [expr {($y + $child_y) / 2.0}] $net]
             lappend ::local_nets $input
             incr child_height -1
@@ -264,16 +212,7 @@ proc grow {net x y items height} {
     }
 }
 
-# Levels a part needs under its own buffer
-proc part_height {items} {
-    set height [height_for [item_cost $items]]
-    foreach item $items {
-        set height [expr {max($height, [lindex $item 3])}]
-    }
-    return $height
-}
-
-# Height a cost needs under a net
+# Height for a cost
 proc height_for {cost} {
     set height 0
     while {$cost > pow($::tree_fanout, $height + 1)} {
@@ -282,8 +221,7 @@ proc height_for {cost} {
     return $height
 }
 
-# Clock roots of the divided clocks and the ring clock's bypass mux, and the
-# pins by which they take and give the clock
+# Clock pins of a root cell
 proc root_pins {inst} {
     set input ""
     set output ""
@@ -298,24 +236,10 @@ proc root_pins {inst} {
     return [list $input $output]
 }
 
-# Sinks behind a net, as items of height 0
-proc sink_items {net} {
-    set items {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend items [list $x $y $iterm 0 1.0]
-        $iterm disconnect
-    }
-    return $items
-}
-
 # Clock gates
-# A gate with more registers than one buffer can clock is cloned for each
-# part of at most 64 of them, and smaller parts where they spread. Each copy stands among its registers and
-# drives one buffer next to it, so a gated branch is as deep as a free one.
+# A gate is cloned for each part of at most SPR_CLOCK_GATE_SINKS registers,
+# or fewer where they spread. Each copy drives one buffer beside it, so a
+# gated branch is as deep as a free one.
 set ::gate_clones 0
 proc gate_items {gate {sinks_per_copy ""}} {
     if {$sinks_per_copy eq ""} {
@@ -324,7 +248,15 @@ proc gate_items {gate {sinks_per_copy ""}} {
     set block [ord::get_db_block]
     lassign [root_pins $gate] input output
     set gated [$output getNet]
-    set sinks [sink_items $gated]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm 0 1.0]
+        $iterm disconnect
+    }
     set count [expr {int(ceil([llength $sinks] / double($sinks_per_copy)))}]
     set span [expr {$sinks_per_copy > $::tree_fanout ? $::gate_span : [lindex $::tree_spans 0]}]
     set parts [split_items $sinks $count]
@@ -364,7 +296,7 @@ proc gate_items {gate {sinks_per_copy ""}} {
     return $items
 }
 
-# Middle of the band between the memory rows
+# Band between memory rows
 set band_low 0
 set band_high [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
@@ -380,15 +312,13 @@ foreach inst [$block getInsts] {
 set ::spine_y [expr {($band_low + $band_high) / 2.0}]
 
 # Spine
-# A binary tree along the band middle, whose two children at each level lie
-# equally far apart, ends in one node for each group of columns, whose
-# drivers feed the column nodes that start the local trees. A node drives
-# each long edge from a buf_16 of its own. An item taller than a column
-# joins the spine at the level that its height gives.
+# A binary tree along the band middle ends in one node per group of columns,
+# and each long edge gets a buf_16 of its own. An item taller than a column
+# joins the spine at the level its height gives.
 proc spine {net lo hi depth items column_height} {
     set x [expr {($lo + $hi) / 2.0}]
     if {$depth == 0} {
-        # The last node feeds its columns from one buf_16 on each side.
+        # Column drivers per side
         set rest {}
         foreach item $items {
             if {[lindex $item 3] == $column_height + 2} {
@@ -481,8 +411,7 @@ proc spine {net lo hi depth items column_height} {
 }
 
 # Column height
-# Items taller than a gate branch join the column inputs, so they count
-# neither for the load nor for the height of the local trees.
+# Items taller than a gate branch join the column inputs and are skipped.
 proc column_height {items lo hi columns} {
     set width [expr {($hi - $lo) / double($columns)}]
     set costs {}
@@ -507,19 +436,17 @@ proc column_height {items lo hi columns} {
     return $height
 }
 
-# Roots
-# The clk_half and clk_quarter gates are cloned like every other clock
-# gate, and the constraints define the divided clocks on every copy.
+# Ring clock mux
 set ring_mux [$block findInst $::env(SPR_RING_ROOT)]
 if {$ring_mux eq "NULL"} {
     error "clock_tree: no ring clock mux $::env(SPR_RING_ROOT)"
 }
 
 # Ring registers
-# The ring node's gates are cloned down to one leaf each, since the ring
-# tree is a level lower than a column's. The mux goes to the middle of the
-# registers' box, since at their median it left the far branches of rc1
-# 2.2 mm away and 0.6 ns late in shift.
+# Ring gates are cloned down to one leaf each, since the ring tree is a level
+# lower than a column. The mux goes to the middle of the registers' box,
+# because at their median it left the far branches of rc1 2.2 mm away and
+# 0.6 ns late in shift.
 lassign [root_pins $ring_mux] ring_shift ring_output
 set ring_net [$ring_output getNet]
 set ring_items {}
@@ -539,6 +466,8 @@ foreach iterm [$ring_net getITerms] {
 lassign [box_center $ring_items] ring_x ring_y
 
 # clk_core loads
+# The clk_half and clk_quarter gates are cloned too, and the constraints
+# define the divided clocks on every copy.
 set core_items {}
 foreach iterm [$core_root getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -565,9 +494,8 @@ set depth [expr {int(round(log($columns) / log(2)))}]
 set lo [$core_box xMin]
 set hi [$core_box xMax]
 set middle [expr {($lo + $hi) / 2.0}]
-# Every spine node feeds four columns, or eight or sixteen where the
-# registers and gate copies are dense, whichever keeps the local trees
-# lowest. All columns take the same height.
+
+# Comb per spine node
 set ring_height [column_height $ring_items 0 [expr {2 * $hi}] 1]
 set quarter_width [expr {($hi - $lo) / double($columns)}]
 for {set height $ring_height} {$height < 8} {incr height} {
@@ -594,13 +522,9 @@ for {set height $ring_height} {$height < 8} {incr height} {
 }
 
 # Ring tree
-# The bypass mux stands among the ring registers. A buf_8 beside it, since
-# the mux is the kit's strongest and a buf_16 load took its slew over 150 ps,
-# drives a buf_16 that feeds one buffer in the middle of each half of the
-# registers, at most the reach away, and under each a tree as high as a
-# column's. The ring registers spread over 2.2 mm, and one net across them
-# had 0.46 ns of slew on rc1. In func the ring entry buffer reaches the mux
-# by repeaters.
+# The mux drives a buf_8 first, because a buf_16 load took its slew over
+# 150 ps. Each half of the registers gets its own buffer at most the reach
+# away, since one net across their 2.2 mm had 0.46 ns of slew on rc1.
 $ring_mux setLocation [expr {round($ring_x)}] [expr {round($ring_y)}]
 $ring_mux setPlacementStatus PLACED
 set ring_top [tree_cell 16 $ring_x $ring_y [tree_cell 8 $ring_x $ring_y $ring_net]]
@@ -613,13 +537,15 @@ foreach part [split_items $ring_items 2] {
     lappend ::wide_nets $half
     grow $half $half_x $half_y $part $height
 }
+
+# Functional ring input
 set ring_function [$ring_mux findITerm A0]
 $ring_function disconnect
 lassign [[$::entry_cell(clk_ring) findITerm X] getAvgXY] found entry_x entry_y
 $ring_function connect [tree_wire $ring_root $entry_x $entry_y $ring_x $ring_y]
 lappend ::wide_nets $ring_root
 
-# Spine
+# Spine feed
 lassign [[$::entry_cell(clk_core) findITerm X] getAvgXY] found entry_x entry_y
 set feed [tree_wire $core_root $entry_x $entry_y $middle $::spine_y]
 lappend ::wide_nets $core_root $feed
@@ -639,17 +565,56 @@ $ring_shift connect [lindex $ring_edge 2]
 puts "clock_tree: columns [dict values $::spine_combs] of height $height, [llength $::tree_cells] tree buffers"
 
 # Local tree sizes
-# Each buffer below the spine takes the size whose delay at its load comes
-# closest to one stage, so that sparse branches, which often run through
-# single-load buffers, are not early.
+# Each buffer below the spine takes the smallest size within the tolerance of
+# the closest delay to one stage, with slew under 120 ps. Sparse branches of
+# single-load buffers would otherwise be early.
 foreach net [lreverse $::local_nets] {
+    # Pin and wire load
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin_load 0.005
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && $pin ne "NULL"} {
+            set port [$pin liberty_port]
+            if {$port ne "NULL" && $port ne ""} {
+                set pin_load [expr {[$port capacitance NULL max] * 1e12}]
+            }
+        }
+        set load [expr {$load + $pin_load}]
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {$load + $length * $::wire_load}]
+
+    # Size for one stage
+    set errors {}
+    dict for {size model} $::buffer_models {
+        lassign $model delay delay_slope slew slew_slope
+        if {$slew + $slew_slope * $load <= 0.12} {
+            dict set errors $size [expr {abs($delay + $delay_slope * $load - $::stage_delay)}]
+        }
+    }
+    set size 16
+    if {[dict size $errors]} {
+        set best_error [tcl::mathfunc::min {*}[dict values $errors]]
+        foreach {size error} $errors {
+            if {$error <= $best_error + $::env(SPR_CLOCK_STAGE_TOLERANCE)} {
+                break
+            }
+        }
+    }
     set inst [[$net getFirstOutput] getInst]
-    $inst swapMaster [dict get $::tree_masters [stage_size [net_load $net]]]
+    $inst swapMaster [dict get $::tree_masters $size]
 }
 
-# Wide wires
-# The spine and the upper levels take double width and spacing on Metal4
-# and Metal5, where the clock is routed.
+# Double-width rule on Metal4 and Metal5
 create_ndr -name clock_wide -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach net [lsort -unique $::wide_nets] {
     assign_ndr -ndr clock_wide -net [$net getName]
@@ -657,9 +622,8 @@ foreach net [lsort -unique $::wide_nets] {
 puts "clock_tree: [llength [lsort -unique $::wide_nets]] nets on the wide rule"
 
 # Legal sites
-# The spine and the roots are held once legal, so that later legalization
-# cannot pull them apart. Local tree cells stay free to move the few um
-# that hold buffers may need.
+# The spine and roots are held once legal, to keep later legalization from
+# pulling them apart. Local tree cells stay free to move for hold buffers.
 detailed_placement
 foreach net [lsort -unique $::wide_nets] {
     [[$net getFirstOutput] getInst] setPlacementStatus FIRM
@@ -668,7 +632,7 @@ foreach inst [list $ring_mux $::entry_cell(clk_core) $::entry_cell(clk_ring)] {
     $inst setPlacementStatus FIRM
 }
 
-# Every net of the tree is a clock net, so that repair leaves it alone.
+# Mark tree nets as clock
 proc mark_clock {net} {
     $net setSigType CLOCK
     foreach iterm [$net getITerms] {
@@ -692,7 +656,7 @@ foreach port {clk_core clk_ring} {
     mark_clock [[$block findBTerm $port] getNet]
 }
 
-# The tree is complete, so the tool's own tree step has nothing to build.
+# Stand-in for the tool's tree step
 rename ::clock_tree_synthesis ::clock_tree_synthesis_tool
 proc ::clock_tree_synthesis {args} {
     puts "clock_tree: tree built by flow/scripts/clock_tree.tcl"
