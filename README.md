@@ -123,7 +123,9 @@ Every target of the table is met, and every check that 1.0 met is met by
 
 Its verdict is SIGNOFF OPEN, with the mutant score as the one open item, so
 the block is not signed off. Its flow, constraints and RTL are those of
-commit 3d12396, and later commits change records and documents only. Run
+commit 3d12396. Later commits change records and documents, and the layout
+of flow/scripts/clock_tree.tcl (procs used once inlined, shorter comments),
+whose tree on rc1's placement is byte-identical to 3d12396's. Run
 `c3`, a fresh clone of f19c4f4 brought to 3d12396 (which changes only the
 ECO script) before its ECO, ran `make signoff` end to end in 132 minutes, on
 a machine shared with run `c2` for its first 80 minutes. Its sign-off failed
