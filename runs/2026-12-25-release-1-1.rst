@@ -74,8 +74,9 @@ record written rather than compared. Its figures equal those of the first
 run.
 The excepted endpoints are the registers that the reset and ring crossing
 exceptions cover. They read 1,846 in ``c2`` and 1,822 in ``c3`` against
-1,826 in ``rc1``, with the same constraints, so the count follows the ECO's
-cells. Which endpoints moved was not traced.
+1,826 in ``rc1``, with the same constraints. The differences are antenna
+diodes on the reset nets (record *Hand-off budget and excepted endpoints, runs
+rc1 and c3*).
 
 The project's scripts passed on ``c3``: floorplan check 28 of 28 (worst
 region 0.54, 0.65 after growth), clock report 0 over limit, every clock

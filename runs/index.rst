@@ -336,3 +336,6 @@ Records
   sign-off, the project's scripts and the figures against ``rc1``.
 - *Slack by clock domain pair, run c3*: written by ``make domain-slack``
   from the final database of release 1.1.
+- *Hand-off budget and excepted endpoints, runs rc1 and c3*: why the hold
+  slack of ``pix_ready`` and sign-off's excepted endpoint count moved between
+  the two releases.

@@ -79,11 +79,13 @@ bench on the same RTL.
   fast enough (record *Weak drivers buffered before routing*).
 - Clock gating in the RTL, which holds most of the remaining power, was not
   attempted (record *Power by unit, runs rc1 and c3*).
-- With the new tree, the hand-off constraints' `pix_ready` budget moved
-  (at the slow corner its hold slack in the standalone SDC went from 2.48 to
-  0.74 ns), and the endpoints that the reset and ring exceptions cover went
-  from 1,826 to 1,822. `make handoff-check` passes, and neither change was
-  traced further.
+- At the slow corner the hold slack of `pix_ready` fell from 2.48 ns (rc1)
+  to 0.74 ns (c3), because rc1's hold repair had put three delay cells
+  (1.78 ns) on that path and c3's one-corner sessions put none; its budget
+  and reference did not move, and at the fast corner it keeps 0.24 ns.
+  Sign-off's excepted endpoints (1,826 in rc1, 1,822 in c3) count endpoint
+  pins, and the difference is antenna diodes on the reset nets only (record
+  *Hand-off budget and excepted endpoints, runs rc1 and c3*).
 - In shift, the constraints' hold exception from `rst_n` and `ring_rst_n`
   rests on the test protocol, which holds both resets high while `scan_en` is
   high. No check enforces it. In func mode `make check-reset-inputs` shows
