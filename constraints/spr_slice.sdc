@@ -53,6 +53,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # Test mode
 # scan_mode selects clk_core at the ring clock's mux and bypasses the reset
 # synchronizers, so it is held per mode. scan_en opens every clock gate in

@@ -83,21 +83,26 @@ export ENABLE_DPO = 0
 
 # Clock tree
 # The hook builds the whole tree and the tool's tree step builds nothing.
-# A spine of buf_16 runs along the band middle to four groups of four or
-# eight columns, whose local trees take the registers, the cloned clock
+# A spine of buf_16 runs along the band middle to four groups of eight or
+# sixteen columns, whose local trees take the registers, the cloned clock
 # gates and the memories at a fanout of 8 at most.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 export SPR_RING_ROOT = u_clock.u_ring_mux.u_cell
 export SPR_CLOCK_ENTRY = sg13g2_buf_16
 export SPR_CLOCK_COLUMNS = 4
-export SPR_CLOCK_COMBS = 4 8 16
+# Eight columns at least: a column driver's net spans the strip's height,
+# and with four its eight loads read up to 0.156 ns of slew routed on c3
+export SPR_CLOCK_COMBS = 8 16
 # Repeaters at most this far apart (um), and a buf_16 of its own for every
-# spine edge longer than the second figure
-export SPR_CLOCK_SEGMENT = 1100
+# spine edge longer than the second figure. At 1,100 the 1,068 um entry net
+# read 0.155 ns of slew routed on c3.
+export SPR_CLOCK_SEGMENT = 1000
 export SPR_CLOCK_PAIR_EDGE = 400
 # Largest half perimeter (um) of the loads of a local net, from the leaves up
 export SPR_CLOCK_SPANS = 200 400 800 1200
+# Tree nets longer than this (um) take the wide rule
+export SPR_CLOCK_WIDE_LENGTH = 300
 export SPR_CLOCK_GATE_SINKS = 64
 export SPR_CLOCK_GATE_SPAN = 500
 # A local branch longer than this (um) takes a repeater

@@ -91,6 +91,19 @@ proc tree_wire {net x0 y0 x1 y1} {
     return $net
 }
 
+# Net half perimeter
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Item cost
 # An item is a list {x y iterm height cost}. The height counts the tree cells
 # below its pin and the cost is 8^height, so a net of height h holds 8^(h+1).
@@ -571,12 +584,7 @@ puts "clock_tree: columns [dict values $::spine_combs] of height $height, [lleng
 foreach net [lreverse $::local_nets] {
     # Pin and wire load
     set load 0.0
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
         if {[$iterm isOutputSignal]} {
             continue
         }
@@ -590,8 +598,7 @@ foreach net [lreverse $::local_nets] {
         }
         set load [expr {$load + $pin_load}]
     }
-    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set load [expr {$load + $length * $::wire_load}]
+    set load [expr {$load + [net_span $net] * $::wire_load}]
 
     # Size for one stage
     set errors {}
@@ -615,7 +622,17 @@ foreach net [lreverse $::local_nets] {
 }
 
 # Double-width rule on Metal4 and Metal5
+# The estimates take every clock wire at the rule's resistance, and long nets
+# without it read up to 0.19 ns of slew once routed, so every tree net longer
+# than SPR_CLOCK_WIDE_LENGTH takes the rule too.
 create_ndr -name clock_wide -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set wide_length [expr {$::env(SPR_CLOCK_WIDE_LENGTH) * $dbu}]
+foreach inst $::tree_cells {
+    set net [[$inst findITerm X] getNet]
+    if {[net_span $net] > $wide_length} {
+        lappend ::wide_nets $net
+    }
+}
 foreach net [lsort -unique $::wide_nets] {
     assign_ndr -ndr clock_wide -net [$net getName]
 }
