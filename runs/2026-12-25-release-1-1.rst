@@ -83,6 +83,24 @@ region 0.54, 0.65 after growth), clock report 0 over limit, every clock
 domain pair timed, scan shift through 11,021 flops on eight chains, the
 four-state reset check, the hand-off views and their cross-check.
 
+Rebuild from a clean checkout, run c4
+-------------------------------------
+
+Run ``c4``, a fresh clone of 8225c6d (the release commit: flow, constraints
+and RTL of 3d12396, with the clock tree script restyled) with an empty build
+folder, ran ``make signoff`` end to end in 123 minutes, on a machine that
+also ran other work from its 20th minute. Sign-off compared its figures with
+runs/signoff.csv, which holds ``c3``'s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN spr_slice (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every project script of ``make signoff`` passed and the make ended with exit
+0. Its routed setup before the ECO was -0.7126 ns, as in ``c3``, the ECO met
+at the start of its round 3, and every figure of sign-off's report (cells,
+area, power by group, slack per mode and corner, clock pin slew, IR drop,
+wire and vias, DRC) equals ``c3``'s.
+
 Against release 1.0
 -------------------
 

@@ -291,6 +291,24 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.389
+   * - ``c4``, clean clone of 8225c6d, ``make signoff`` (rebuild of release 1.1, figures equal to ``c3``'s)
+     - 99313a6
+     - routed, filled, streamed
+     - +0.037
+     - 0
+     - +0.041 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.389
+   * - ``c5``, ``c3``'s placement, stages from the tree on with eight columns a quarter and the wide rule on long tree nets
+     - 99313a6
+     - detailed route, before the ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
 
 Records
 -------
@@ -332,10 +350,14 @@ Records
   placement, the tree of ``c2`` and the clock pins still over 150 ps.
 - *Power by unit, runs rc1 and c3*: where the clock and register power sits,
   what the flow recovered and what RTL clock gating could.
-- *Clean rebuild of release 1.1*: runs ``c2`` and ``c3`` from clean checkouts,
-  sign-off, the project's scripts and the figures against ``rc1``.
+- *Clean rebuild of release 1.1*: runs ``c2``, ``c3`` and ``c4`` from clean
+  checkouts, sign-off, the project's scripts and the figures against
+  ``rc1``.
 - *Slack by clock domain pair, run c3*: written by ``make domain-slack``
   from the final database of release 1.1.
 - *Hand-off budget and excepted endpoints, runs rc1 and c3*: why the hold
   slack of ``pix_ready`` and sign-off's excepted endpoint count moved between
   the two releases.
+- *Clock-path slew on the routed tree*: why 12 tree pins of ``c3`` read over
+  150 ps, the trials on its placement, the routed tree of ``c5`` and the
+  limit in the constraints.

@@ -14,7 +14,8 @@ functional and a scan shift mode.
 The design is **not signed off**. Its final database is run `c3`, release
 1.1, built by `make signoff` from a clean checkout that was brought to the
 ECO's last fix before the ECO began (flow variant `base`, ECO variant
-`base_eco`). The whole sign-off of it ends in SIGNOFF OPEN: every
+`base_eco`), and rebuilt with equal figures by run `c4` from a clean
+checkout of the release commit. The whole sign-off of it ends in SIGNOFF OPEN: every
 timing, electrical, physical and logic check passes, and the one open item is
 the mutant score, 25 of 30 against 26, listed in signoff/pending. The
 project's own scripts pass on the same database.
@@ -67,12 +68,16 @@ bench on the same RTL.
   minimum-length ring reset is shorter than the core's handshake, and the
   design then reports a wrong last-finished address. The bench does not check
   that case, which lies outside the specification.
-- At the slow corner, 12 clock-tree pins of the final layout read more than
-  150 ps of slew (worst 0.194 ns, none at the fast corner), on the ring
-  halves' repeaters, the spine edge to the ring mux, one column driver and
-  the entry net. The plan budgets 150 ps there, so the limit is not yet
-  written into the constraints. Sign-off's own clock-pin slew at typical
-  passes (record *Ring tree, stage sizing and clock slew*).
+- At the slow corner, 12 clock-tree pins of release 1.1's layout read more
+  than 150 ps of slew (worst 0.194 ns, none at the fast corner), on long
+  tree nets without the wide rule, the entry net and one column driver.
+  Commit 812590a, after the release, puts every tree net over 300 um on the
+  wide rule, takes eight or sixteen columns a quarter and a repeater every
+  1,000 um, and writes the 150 ps limit into the constraints. On c3's
+  placement its routed tree (run `c5`, before the ECO) reads no pin over
+  (worst 0.148 ns). No `make signoff` of that commit has ended yet, so
+  release 1.1 stays at 8225c6d (record *Clock-path slew on the routed
+  tree*).
 - The routed layout still reads -0.713 ns of setup before the ECO, and the
   ECO needs its rounds to close it. The worst path runs through fanout
   buffers of the smallest size that the estimates before routing read as
@@ -124,18 +129,16 @@ Every target of the table is met, and every check that 1.0 met is met by
 1.1 (record *Clean rebuild of release 1.1*).
 
 Its verdict is SIGNOFF OPEN, with the mutant score as the one open item, so
-the block is not signed off. Its flow, constraints and RTL are those of
-commit 3d12396. Later commits change records and documents, and the layout
-of flow/scripts/clock_tree.tcl (procs used once inlined, shorter comments),
-whose tree on rc1's placement is byte-identical to 3d12396's. Run
-`c3`, a fresh clone of f19c4f4 brought to 3d12396 (which changes only the
-ECO script) before its ECO, ran `make signoff` end to end in 132 minutes, on
-a machine shared with run `c2` for its first 80 minutes. Its sign-off failed
-only on the record check, because runs/signoff.csv still held 1.0's figures.
-The whole sign-off run again on the same database with `--record` ended in
-SIGNOFF OPEN with 28 checks passed and only the mutants open. A `make
-signoff` from a clean checkout of 3d12396 or a later commit, which would show
-the record check passing in one run, has not been run yet.
+the block is not signed off. Release 1.1 is commit 8225c6d: its flow,
+constraints and RTL are those of 3d12396, and later commits up to 8225c6d
+change records, documents and the layout of flow/scripts/clock_tree.tcl
+(procs used once inlined, shorter comments), whose tree on rc1's placement is
+byte-identical to 3d12396's. Run `c4`, a fresh clone of 8225c6d with an
+empty build folder, ran `make signoff` end to end in 123 minutes: sign-off
+ended in SIGNOFF OPEN with 29 checks passed (the record check among them)
+and only the mutants open, every project script that `make signoff` runs
+passed, and every sign-off figure equals run `c3`'s (record *Clean rebuild of
+release 1.1*).
 
 ## Release 1.0
 
