@@ -340,8 +340,10 @@ buffer.
 
 The worst slew on the 20,599 pins of the trees is 0.194 ns, at the slow corner
 on the input of the tree buffer ``clock_tree_1826``, and 12 pins are above
-0.150 ns. At the fast corner none is, and the worst is 0.111 ns. The SDC sets
-no clock-path slew limit.
+0.150 ns. At the fast corner none is, and the worst is 0.111 ns. The SDC of
+release 1.1 sets no clock-path slew limit. The main branch after the release
+limits it to 150 ps, and its tree (run ``c6``) reads 0.144 ns at worst on
+21,258 pins at the slow corner.
 
 The report and the models agree once the derate and the driver are added. At
 the slow corner the report gives 2.185 ns for the latest clk_core register,

@@ -491,9 +491,12 @@ four levels above the registers, so the budget is counted in stages of about
      - 1.9 to 2.4
      - 2.18
 
-The entry buffer stands 4 um below each clock pin. A binary spine of buf_16
-runs along the middle of the logic band to four group nodes, and each group
-feeds four columns, or eight where the fetch lanes' gate copies are dense.
+The entry buffer stands 4 um below each clock pin, and a repeater splits any
+tree wire longer than 1,000 um, the feed to the spine included. A binary
+spine of buf_16 runs along the middle of the logic band to four group nodes,
+and each group feeds eight columns, or sixteen where the fetch lanes' gate
+copies are dense. A column driver's net spans the band's height, so narrower
+columns keep its load, and so its slew, down.
 Below a column node the registers, memories and clock gates hang at four
 levels, each stage taking the smallest buffer whose delay at its load lies
 within 15 ps of the best match to 0.18 ns, and driving at most eight pins.
@@ -504,12 +507,18 @@ ring registers spread along 2.2 mm of the strip, so the ring mux stands in
 the middle of their box and feeds, through a buf_8 and a buf_16 beside it,
 one buffer in the middle of each half. In shift it takes clk_core from the
 first spine edge on its side, ahead of the edge's repeater, which pays for
-that extra stage. On the routed layout of run ``c3``, with extracted
-parasitics, clk_core reaches its registers and memories in 1.669 to 2.185 ns
-at the slow corner (0.516 ns of skew) and in 0.783 to 1.015 ns at the fast
-corner, and in shift at the slow corner it reaches every register in the
-same 1.669 to 2.185 ns, with the ring tree at 1.673 to 2.120 ns. The timing
-ECO adds no clock delay there.
+that extra stage. The spine, the upper local nets and every tree net longer
+than 300 um use double width and spacing on Metal4 and Metal5, which the
+wire estimates assume for all clock wires. Every tree pin stays within
+150 ps of slew at the slow corner, and the constraints state that limit
+(``set_max_transition -clock_path``). On the routed layout of run ``c6``,
+with extracted parasitics, clk_core reaches its registers and memories in
+1.681 to 2.222 ns at the slow corner (0.541 ns of skew) and in 0.768 to
+1.013 ns at the fast corner, and in shift at the slow corner it reaches every
+register in the same 1.681 to 2.222 ns, with the ring tree at 1.746 to
+2.123 ns. The worst tree pin reads 0.144 ns of slew there. The timing ECO
+adds no clock delay. Release 1.1 (run ``c3``) has the earlier tree with four
+or eight columns and the wide rule on the spine and upper nets only.
 
 Synchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~

@@ -141,3 +141,81 @@ it failed as it should::
 (12 pins in shift, and 4 on clk_core and 8 on clk_ring in func; the report
 lists ten pins a clock and counts the rest as one item). On ``c5`` it reads
 0 pins over for every clock in both modes at both corners.
+
+Clean rebuild, run c6
+---------------------
+
+.. image:: final-c6.png
+   :alt: Final layout of run c6
+
+
+Run ``c6``, a fresh clone of 812590a with an empty build folder, ran ``make
+signoff`` end to end in 130 minutes. Its tree and global route equal ``c5``'s.
+The ECO met at the start of its round 3, as ``c3``'s did, with no clock delay
+buffers. Every project script passed, with the clock report reading the new
+limit. Sign-off failed on one item of the record check::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 1870, recorded as 1822 (within 0.02)
+    SIGNOFF FAIL spr_slice (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The figure counts endpoint pins under the reset and ring exceptions (record
+*Hand-off budget and excepted endpoints, runs rc1 and c3*). Listed with the
+same script on both layouts, the registers and gates are the same, and only
+the antenna diodes on the reset nets differ: 4 in func and 16 in shift on
+``c3``, 3 and 41 on ``c6``. The whole sign-off was run again on ``c6``'s
+database with ``--record``, which wrote runs/signoff.csv and ended in
+SIGNOFF OPEN with 28 checks passed and only the mutants open. Its figures
+equal those of the run inside ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off unless noted
+     - ``c4`` (release 1.1)
+     - ``c6``
+   * - standard cells in the layout
+     - 68,483
+     - 68,882
+   * - tree buffers, hold buffers
+     - 3,476, 39
+     - 3,802, 32
+   * - cell area
+     - 1,388,644 um2
+     - 1,391,687 um2
+   * - power on the workload at typical (clock network)
+     - 51.65 mW (19.30)
+     - 52.27 mW (19.93)
+   * - setup, func, slow
+     - +0.037 ns
+     - +0.061 ns
+   * - worst hold (shift, fast)
+     - +0.041 ns
+     - +0.032 ns
+   * - routed setup before the ECO, func, slow
+     - -0.713 ns
+     - -0.986 ns
+   * - clk_core skew, func and shift, slow (clock report)
+     - 0.516 ns
+     - 0.541 ns
+   * - latest clk_core insertion, slow (clock report)
+     - 2.185 ns
+     - 2.222 ns
+   * - tree pins over 150 ps at slow (clock report)
+     - 12, worst 0.194 ns
+     - 0, worst 0.144 ns
+   * - clock pin slew at typical
+     - 81.2 ps
+     - 80.1 ps
+   * - IR drop
+     - 0.084%
+     - 0.066%
+   * - excepted endpoints
+     - 1,822
+     - 1,870
+
+Every figure stays within its limit and release 1.1's targets (69,500 cells,
+1,415,000 um2, 53.5 mW). The tree costs 0.62 mW and 326 buffers, and the
+routed setup before the ECO is 0.27 ns worse: the worst path is the same
+kind as ``c3``'s, through ``buf_1`` fanout buffers and a weak gate on a long
+wire, with the launch clock 0.22 ns later than the capture clock.

@@ -309,6 +309,15 @@ the standard-cell area.
      - 0
      - not read
      - not read
+   * - ``c6``, clean clone of 812590a, ``make signoff`` (new tree; sign-off failed only on the record's excepted endpoints, then re-recorded)
+     - 99313a6
+     - routed, filled, streamed
+     - +0.061
+     - 0
+     - +0.032 (shift fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.392
 
 Records
 -------
@@ -359,5 +368,5 @@ Records
   slack of ``pix_ready`` and sign-off's excepted endpoint count moved between
   the two releases.
 - *Clock-path slew on the routed tree*: why 12 tree pins of ``c3`` read over
-  150 ps, the trials on its placement, the routed tree of ``c5`` and the
-  limit in the constraints.
+  150 ps, the trials on its placement, the routed tree of ``c5``, the limit
+  in the constraints and the clean rebuild ``c6``.

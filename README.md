@@ -15,16 +15,19 @@ The design is **not signed off**. Its final database is run `c3`, release
 1.1, built by `make signoff` from a clean checkout that was brought to the
 ECO's last fix before the ECO began (flow variant `base`, ECO variant
 `base_eco`), and rebuilt with equal figures by run `c4` from a clean
-checkout of the release commit. The whole sign-off of it ends in SIGNOFF OPEN: every
+checkout of the release commit. The main branch has since changed the clock
+tree, and its own clean rebuild, run `c6`, is described under *After release
+1.1*. The whole sign-off of it ends in SIGNOFF OPEN: every
 timing, electrical, physical and logic check passes, and the one open item is
 the mutant score, 25 of 30 against 26, listed in signoff/pending. The
 project's own scripts pass on the same database.
 
 ## Targets and results
 
-Figures come from run `c3` (RTL at 99313a6, flow at f19c4f4, ECO at
-3d12396): its whole sign-off with `--record` (runs/signoff.csv) and the
-project's scripts as `make signoff` ran them. Bench figures are sign-off's
+Figures are release 1.1's and come from run `c3` (RTL at 99313a6, flow at
+f19c4f4, ECO at 3d12396): its whole sign-off with `--record` (runs/signoff.csv
+as committed in 8225c6d) and the project's scripts as `make signoff` ran
+them. The main branch's figures are under *After release 1.1*. Bench figures are sign-off's
 bench on the same RTL.
 
 | target | limit | measured | source |
@@ -70,16 +73,12 @@ bench on the same RTL.
   that case, which lies outside the specification.
 - At the slow corner, 12 clock-tree pins of release 1.1's layout read more
   than 150 ps of slew (worst 0.194 ns, none at the fast corner), on long
-  tree nets without the wide rule, the entry net and one column driver.
-  Commit 812590a, after the release, puts every tree net over 300 um on the
-  wide rule, takes eight or sixteen columns a quarter and a repeater every
-  1,000 um, and writes the 150 ps limit into the constraints. On c3's
-  placement its routed tree (run `c5`, before the ECO) reads no pin over
-  (worst 0.148 ns). No `make signoff` of that commit has ended yet, so
-  release 1.1 stays at 8225c6d (record *Clock-path slew on the routed
-  tree*).
-- The routed layout still reads -0.713 ns of setup before the ECO, and the
-  ECO needs its rounds to close it. The worst path runs through fanout
+  tree nets without the wide rule, the entry net and one column driver. The
+  main branch fixes them in the tree and states the limit in the
+  constraints (run `c6`: none over, worst 0.144 ns), but is not released
+  (*After release 1.1*; record *Clock-path slew on the routed tree*).
+- The routed layout still reads -0.713 ns of setup before the ECO (-0.986 ns
+  on the main branch's run `c6`), and the ECO needs its rounds to close it. The worst path runs through fanout
   buffers of the smallest size that the estimates before routing read as
   fast enough (record *Weak drivers buffered before routing*).
 - Clock gating in the RTL, which holds most of the remaining power, was not
@@ -139,6 +138,36 @@ ended in SIGNOFF OPEN with 29 checks passed (the record check among them)
 and only the mutants open, every project script that `make signoff` runs
 passed, and every sign-off figure equals run `c3`'s (record *Clean rebuild of
 release 1.1*).
+
+## After release 1.1
+
+Commit 812590a changes the clock tree: every tree net longer than 300 um
+takes the wide rule, each quarter of the spine feeds eight or sixteen
+columns, and a repeater splits any tree wire over 1,000 um. The constraints
+now limit clock-path slew to 150 ps, which the clock report reads. Run `c6`,
+a fresh clone of 812590a, ran `make signoff` end to end in 130 minutes.
+Every project script passed, and sign-off failed only on the record check:
+its excepted endpoint count read 1,870 against the recorded 1,822 (2%
+allowed). The count includes antenna diodes on the reset nets, and those
+differ (44 against 20) while the registers and gates are the same. The whole
+sign-off was run again on the same database with `--record`, which wrote
+runs/signoff.csv and ended in SIGNOFF OPEN with only the mutants open
+(record *Clock-path slew on the routed tree*).
+
+| figure | 1.1 (`c3`, `c4`) | main (`c6`) |
+| --- | --- | --- |
+| standard cells in the layout, fill and taps aside | 68,483 | 68,882 |
+| cell area | 1,388,644 um2 | 1,391,687 um2 |
+| power on the workload at typical | 51.6 mW | 52.3 mW |
+| setup, func, slow | +0.037 ns | +0.061 ns |
+| worst hold (shift, fast) | +0.041 ns | +0.032 ns |
+| clk_core skew, func and shift, slow | 0.516 ns | 0.541 ns |
+| latest clk_core insertion, slow | 2.185 ns | 2.222 ns |
+| tree pins over 150 ps of slew, slow | 12 (worst 0.194 ns) | none (worst 0.144 ns) |
+
+The main branch meets every target of release 1.1 and every limit of 1.0.
+It is not a release: no `make signoff` of it has yet passed in one run
+against its own record.
 
 ## Release 1.0
 
