@@ -105,6 +105,18 @@ power-by-unit:
 	$(PYTHON) scripts/power_by_unit.py --instances $(POWER_FOLDER)/power/instances.tsv \
 	    --netlist $(ECO_RESULTS)/6_final.v --activity $(POWER_FOLDER)/activity/activity.tcl
 
+# Times of the power window in the sign-off configuration
+.PHONY: workload-window power-whole
+workload-window:
+	scripts/workload_window.sh --out build/checks/workload_window
+
+# Sign-off's power over the whole workload, with the window taken out of a
+# copy of the configuration
+power-whole:
+	@mkdir -p build/checks
+	grep -v -E '^(from_ns|to_ns) = ' signoff/spr_slice.toml > build/checks/spr_slice_whole.toml
+	signoff run build/checks/spr_slice_whole.toml --only power -j 4 -D layout=$(ECO_VARIANT) --out build/signoff/power_whole
+
 # A power table with an unreadable figure must fail
 power-by-unit-bad:
 	@mkdir -p build/checks
@@ -206,7 +218,7 @@ signoff:
 	status=0; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/spr_slice.toml -j 8 -D layout=$(ECO_VARIANT) --out build/signoff/full || status=1; \
-	for target in check-floorplan clock-report domain-slack scan-shift reset-xcheck handoff handoff-check; do \
+	for target in check-floorplan clock-report domain-slack scan-shift reset-xcheck handoff handoff-check power-whole; do \
 	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -4,6 +4,7 @@ module spr_coefficient_store #(
 ) (
     input  logic                  clk,
     input  logic                  memory_rst_n,
+    input  logic                  scan_en,
 
     input  logic                  coefficient_request,
     input  logic                  coefficient_write,
@@ -58,6 +59,7 @@ module spr_coefficient_store #(
     if (V_TAPS <= 4) begin : g_vertical_narrow
         spr_sram_256x48 u_vertical_ram (
             .clk        (clk),
+            .scan_en    (scan_en),
             .request    (vertical_request_q),
             .write      (vertical_write_q),
             .address    (vertical_address_q),
@@ -67,6 +69,7 @@ module spr_coefficient_store #(
     end else begin : g_vertical_wide
         spr_sram_256x64 u_vertical_ram (
             .clk        (clk),
+            .scan_en    (scan_en),
             .request    (vertical_request_q),
             .write      (vertical_write_q),
             .address    (vertical_address_q),
@@ -120,6 +123,7 @@ module spr_coefficient_store #(
 
     spr_sram_256x48 u_horizontal_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .request    (horizontal_request_q),
         .write      (horizontal_write_q),
         .address    (horizontal_address_q),

@@ -180,10 +180,24 @@ module spr_fetch_lane #(
         current <= head;
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            waiting[write_index] <= decoded;
+    // Each waiting record is clocked only when it takes a new one.
+    for (genvar index = 0; index < 2; index++) begin : g_waiting
+        logic waiting_clock;
+
+        spr_clock_gate u_gate (
+            .clock_in    (clk),
+            .enable      (push && write_index == 1'(index)),
+            .test_enable (scan_en),
+            .clock_out   (waiting_clock)
+        );
+
+        request_t record;
+
+        always_ff @(posedge waiting_clock) begin
+            record <= decoded;
         end
+
+        assign waiting[index] = record;
     end
 
     // Row cache tags. A word read before its row was written (tag_early)
@@ -559,11 +573,34 @@ module spr_fetch_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        delay[0] <= request_extract;
-        for (int s = 1; s < 4; s++) begin
-            delay[s] <= delay[s-1];
+    // A delay stage is clocked only when it takes a valid record. Its value
+    // is read only while its valid bit is set.
+    for (genvar stage = 0; stage < 4; stage++) begin : g_delay
+        logic     delay_enable;
+        logic     delay_clock;
+        extract_t delay_input;
+        extract_t record;
+
+        if (stage == 0) begin : g_first
+            assign delay_enable = advance;
+            assign delay_input = request_extract;
+        end else begin : g_next
+            assign delay_enable = delay_valid[stage-1];
+            assign delay_input = delay[stage-1];
         end
+
+        spr_clock_gate u_gate (
+            .clock_in    (clk),
+            .enable      (delay_enable),
+            .test_enable (scan_en),
+            .clock_out   (delay_clock)
+        );
+
+        always_ff @(posedge delay_clock) begin
+            record <= delay_input;
+        end
+
+        assign delay[stage] = record;
     end
 
     // Extraction

@@ -11,6 +11,7 @@ module spr_filter #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  cancel,
 
     input  logic                  tap_valid,
@@ -91,11 +92,27 @@ module spr_filter #(
     // new line, so the result of the old line that is leaving is held back here.
     assign subpixel_valid = result_valid && !cancel;
 
+    // Stage clocks. A data stage is clocked only when the stage before it
+    // holds a valid subpixel, and it is read only with its own valid bit.
+    logic [5:0] stage_enable;
+    logic [5:0] stage_clock;
+
+    assign stage_enable = {segment_valid, total_valid, slice_valid, column_valid, vertical_valid, tap_valid};
+
+    for (genvar stage = 0; stage < 6; stage++) begin : g_stage
+        spr_clock_gate u_gate (
+            .clock_in    (clk),
+            .enable      (stage_enable[stage]),
+            .test_enable (scan_en),
+            .clock_out   (stage_clock[stage])
+        );
+    end
+
     // Vertical slice products
     logic signed [15:0] vertical_low [V_TAPS][4];
     logic signed [15:0] vertical_high [V_TAPS][4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[0]) begin
         for (int t = 0; t < V_TAPS; t++) begin
             for (int c = 0; c < 4; c++) begin
                 vertical_low[t][c] <= $signed({1'b0, taps[8*(4*t + c) +: 4]}) * $signed(vertical[12*t +: 12]);
@@ -127,14 +144,14 @@ module spr_filter #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[1]) begin
         columns_q <= columns;
     end
 
     // Horizontal slice products, three unsigned slices and a signed top one
     logic signed [16:0] horizontal_slices [4][4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[2]) begin
         for (int c = 0; c < 4; c++) begin
             for (int k = 0; k < 3; k++) begin
                 horizontal_slices[c][k] <= $signed({1'b0, columns_q[c][4*k +: 4]}) * $signed(horizontal[12*c +: 12]);
@@ -159,7 +176,7 @@ module spr_filter #(
         total_pair = carry_save(total_terms, TOTAL_TERMS);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[3]) begin
         total_sum <= total_pair[0 +: TOTAL_BITS];
         total_carry <= total_pair[TOTAL_BITS +: TOTAL_BITS];
     end
@@ -191,7 +208,7 @@ module spr_filter #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[4]) begin
         low_carry <= low_sum[LOW_BITS];
         for (int c = 0; c < 2; c++) begin
             middle_sums[c] <= middle_with_carry[c][MIDDLE_BITS+1:1];
@@ -208,7 +225,7 @@ module spr_filter #(
     assign high = high_sums[middle[MIDDLE_BITS]];
     assign rounded = {high, middle[MIDDLE_BITS-1:0]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[5]) begin
         if (rounded < 0) begin
             subpixel_value <= 10'd0;
         end else if (rounded > 1023) begin

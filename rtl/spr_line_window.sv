@@ -103,6 +103,7 @@ module spr_line_window (
     // Memories, m = 2 x color + parity
     spr_sram_1024x64 u_ram_red_even (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[0]),
         .write(write_go[0]),
         .address(ram_address[0]),
@@ -112,6 +113,7 @@ module spr_line_window (
 
     spr_sram_1024x64 u_ram_red_odd (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[1]),
         .write(write_go[1]),
         .address(ram_address[1]),
@@ -121,6 +123,7 @@ module spr_line_window (
 
     spr_sram_1024x64 u_ram_green_even (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[2]),
         .write(write_go[2]),
         .address(ram_address[2]),
@@ -130,6 +133,7 @@ module spr_line_window (
 
     spr_sram_1024x64 u_ram_green_odd (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[3]),
         .write(write_go[3]),
         .address(ram_address[3]),
@@ -139,6 +143,7 @@ module spr_line_window (
 
     spr_sram_1024x64 u_ram_blue_even (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[4]),
         .write(write_go[4]),
         .address(ram_address[4]),
@@ -148,6 +153,7 @@ module spr_line_window (
 
     spr_sram_1024x64 u_ram_blue_odd (
         .clk(clk),
+        .scan_en(scan_en),
         .request(ram_request[5]),
         .write(write_go[5]),
         .address(ram_address[5]),

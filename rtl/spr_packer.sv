@@ -8,6 +8,7 @@
 module spr_packer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        clk_quarter,
     input  logic        quarter_rst_n,
     input  logic        quarter_edge_next,
@@ -75,10 +76,22 @@ module spr_packer (
     // Beat FIFO. An entry is written even in a clear cycle, because clear
     // comes late from line_go and run. The pointers are reset then, so the
     // entry is written again before it is read.
-    always_ff @(posedge clk) begin
-        if (complete) begin
-            fifo_entry[write_pointer] <= {first_pending, subpixel_value, assembly};
+    for (genvar index = 0; index < 4; index++) begin : g_entry
+        logic        entry_clock;
+        logic [40:0] entry;
+
+        spr_clock_gate u_gate (
+            .clock_in    (clk),
+            .enable      (complete && write_pointer == 2'(index)),
+            .test_enable (scan_en),
+            .clock_out   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry <= {first_pending, subpixel_value, assembly};
         end
+
+        assign fifo_entry[index] = entry;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -168,12 +168,35 @@ module spr_position_generator #(
 
     always_ff @(posedge clk) begin
         mesh_address_q <= load_read ? load_address : mesh_address;
+    end
+
+    always_ff @(posedge clk) begin
         mesh_write_data_q <= mesh_write_data;
+    end
+
+    // The read data copy is clocked only when it takes a new word, two
+    // cycles after a read request.
+    logic       mesh_data_clock;
+    logic [1:0] mesh_read_stage;
+
+    always_ff @(posedge clk) begin
+        mesh_read_stage <= {mesh_read_stage[0], mesh_request_q && !mesh_write_q};
+    end
+
+    spr_clock_gate u_mesh_data_gate (
+        .clock_in    (clk),
+        .enable      (mesh_read_stage[1]),
+        .test_enable (scan_en),
+        .clock_out   (mesh_data_clock)
+    );
+
+    always_ff @(posedge mesh_data_clock) begin
         mesh_data_q <= mesh_ram_data;
     end
 
     spr_sram_1024x64 u_mesh_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .request    (mesh_request_q),
         .write      (mesh_write_q),
         .address    (mesh_address_q),

@@ -225,6 +225,7 @@ module spr_slice #(
     spr_packer u_packer (
         .clk(clk_core_int),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .clk_quarter(clk_quarter_int),
         .quarter_rst_n(quarter_rst_n),
         .quarter_edge_next(quarter_edge_next),
@@ -421,6 +422,7 @@ module spr_slice #(
     ) u_coefficients (
         .clk                    (clk_core_int),
         .memory_rst_n           (coefficients_memory_rst_n),
+        .scan_en                (scan_en),
         .coefficient_request    (coefficient_request),
         .coefficient_write      (coefficient_write),
         .coefficient_vertical   (coefficient_vertical),
@@ -440,6 +442,7 @@ module spr_slice #(
     ) u_filter (
         .clk            (clk_core_int),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .cancel         (cancel),
         .tap_valid      (tap_valid),
         .taps           (taps),

@@ -1,6 +1,7 @@
 // Window and mesh memory: falling-edge input registers, read data registered at the pins
 module spr_sram_1024x64 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        request,
     input  logic        write,
     input  logic [9:0]  address,
@@ -45,8 +46,24 @@ module spr_sram_1024x64 (
         .A_BIST_BM(64'd0)
     );
 
-    // The macro holds its output between reads, so the register can load every cycle.
+    // Read data register, clocked only in the cycle after a read. The macro
+    // changes its output only on a read, so the register holds the same value
+    // as a free-running one.
+    logic read_done;
+    logic read_clock;
+
     always_ff @(posedge clk) begin
+        read_done <= read_q;
+    end
+
+    spr_clock_gate u_read_gate (
+        .clock_in    (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .clock_out   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
         read_data <= macro_out;
     end
 

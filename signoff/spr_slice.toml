@@ -61,6 +61,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "test=workload"
 
+# From the first line_start of the workload's line sequence to the end of its
+# last output beat, read from the run by scripts/workload_window.sh. The memory
+# load and the window fill before the lines leave the core idle, and a frame
+# spends nearly all of its clk_core cycles in lines.
+from_ns = 1113881.77
+to_ns = 1296728.73
+
 # Crossings
 [[crossing]]
 scheme = "reset"
