@@ -25,6 +25,7 @@ module memory_reset_bad (
 
     spr_sram_256x48 u_ram (
         .clk(clk),
+        .scan_en(1'b0),
         .request(request),
         .write(1'b0),
         .address(address),
