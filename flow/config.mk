@@ -123,6 +123,9 @@ export SPR_CONSTRAINTS = $(SDC_FILE)
 # rc1's ECO buffered, against 426 in all.
 export SPR_ISOLATE_SLACK = 0.6
 export SPR_ISOLATE_SLEW = 0.4
+# Buffers over the same slew on paths within 1.0 ns are sized up. The worst
+# routed path of c6 read +0.60 ns here, through two buf_1 of 1.2 ns slew.
+export SPR_FANOUT_SLACK = 1.0
 # A hold margin of 0.03 ns was gone by sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
 

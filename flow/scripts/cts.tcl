@@ -23,6 +23,17 @@ source [file join [file dirname [info script]] weak_drivers.tcl]
 set weak [weak_drivers $::env(SPR_ISOLATE_SLACK) $::env(SPR_ISOLATE_SLEW) 5000]
 isolate_drivers $weak sg13g2_buf_4 isolate_place cts
 
+# Weak fanout buffers
+# On c6 the worst routed paths ran through buf_1 fanout buffers that read
+# 0.6 ns of slack here and -0.99 ns routed, so they are sized by their load.
+# A resized cell loses its nets' estimates, so each pass takes one size step
+# and the next estimates again.
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    size_up [weak_buffers $::env(SPR_FANOUT_SLACK) $::env(SPR_ISOLATE_SLEW)] cts
+}
+estimate_parasitics -placement
+
 # Setup only, since hold is repaired one corner a session after this stage.
 # New buffers can sit in regions that the tree and the cloned gates have
 # filled, so the legalizer may search further for them.

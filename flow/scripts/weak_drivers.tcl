@@ -41,6 +41,52 @@ proc weak_drivers {slack_limit slew_limit path_count} {
     return [dict keys $names]
 }
 
+# Weak fanout buffers
+# Electrical repair meets the fanout limit with the smallest buffer that stays
+# within the kit's 2.5 ns slew limit, so a buf_1 can drive 0.2 pF at 1.2 ns.
+# Such a buffer within the slack limit is sized up.
+proc weak_buffers {slack_limit slew_limit} {
+    set candidates {}
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {![dict exists $candidates $cell]} {
+            set lib_cell [lindex [get_lib_cells -quiet $cell] 0]
+            dict set candidates $cell [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]
+                && [has_stronger_size $cell]}]
+        }
+        set output [$inst getFirstOutput]
+        if {![dict get $candidates $cell] || $output eq "NULL" || [$output getNet] eq "NULL"
+            || [[$output getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $slack_limit && [get_property $pin slew_max] * 1.0 > $slew_limit} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# One size up for each buffer
+proc size_up {names label} {
+    foreach name $names {
+        set inst [get_cells $name]
+        set before [get_property $inst ref_name]
+        regexp {^(.*)_([0-9]+)$} $before -> base drive
+        set sizes {}
+        foreach cell [get_lib_cells ${base}_*] {
+            if {[regexp {_([0-9]+)$} [get_name $cell] -> size] && $size > $drive} {
+                lappend sizes $size
+            }
+        }
+        set after ${base}_[lindex [lsort -integer $sizes] 0]
+        replace_cell $inst $after
+        puts "$label: $name sized from $before to $after"
+    }
+}
+
 # Buffer in the database for the loads of a net
 # insert_buffer crashed after the ECO's repairs, so the buffer is made directly.
 proc add_buffer {master inst_prefix net_prefix net loads x y {type ""}} {
