@@ -579,10 +579,8 @@ puts "clock_tree: columns [dict values $::spine_combs] of height $height, [lleng
 
 # Local tree sizes
 # Each buffer below the spine takes the smallest size within the tolerance of
-# the closest delay to one stage, with estimated slew under 105 ps. Sparse
-# branches of single-load buffers would otherwise be early. A buf_2 estimated
-# at 0.113 ns read 0.152 ns routed on c7, so the estimate keeps 45 ps from the
-# 150 ps limit.
+# the closest delay to one stage, with slew under 120 ps. Sparse branches of
+# single-load buffers would otherwise be early.
 foreach net [lreverse $::local_nets] {
     # Pin and wire load
     set load 0.0
@@ -606,7 +604,7 @@ foreach net [lreverse $::local_nets] {
     set errors {}
     dict for {size model} $::buffer_models {
         lassign $model delay delay_slope slew slew_slope
-        if {$slew + $slew_slope * $load <= 0.105} {
+        if {$slew + $slew_slope * $load <= 0.12} {
             dict set errors $size [expr {abs($delay + $delay_slope * $load - $::stage_delay)}]
         }
     }
