@@ -318,6 +318,60 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.392
+   * - ``c6`` power window: sign-off's power check on ``c6``'s final database over the workload's lines (88.27 mW) and over the whole run (52.27 mW)
+     - 99313a6
+     - sign-off power only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1.392
+   * - ``ft``, ``c6``'s placement, stages from the tree on with weak fanout buffers sized up (before the ECO: -0.336 ns, TNS -0.96)
+     - 99313a6
+     - detailed route, before the ECO
+     - -0.336
+     - -0.96
+     - -0.006 (shift fast)
+     - 0
+     - 0
+     - 1.387
+   * - ``c7``, clean clone of 5cee1ab (datapath clock gates), ``make signoff`` (before the ECO -0.915 ns, TNS -16.62; met at round 4 input; 80.93 mW over the lines, 37.05 mW whole run; density and clock slew checks failed)
+     - 5cee1ab
+     - routed, filled, streamed
+     - +0.065
+     - 0
+     - +0.013
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.380
+   * - ``a2``, 1284e90 (also the lane tags and read addresses gated), ``make signoff`` (before the ECO -0.979 ns; met at round 3 input; 81.34 mW over the lines; density and clock report failed)
+     - 1284e90
+     - routed, filled, streamed
+     - +0.091
+     - 0
+     - +0.021
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.392
+   * - ``c9``, clean clone of the gated RTL with weak fanout buffers sized at the tree stage (design files as eb7d76e), ``make signoff`` (before the ECO -0.536 ns, TNS -3.58; met at round 2 input; 80.85 mW over the lines, 37.02 mW whole run; density and clock slew checks failed)
+     - 5cee1ab
+     - routed, filled, streamed
+     - +0.154
+     - 0
+     - +0.015
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.379
+   * - ``c10``, ``c9`` with spreading up to six regions and local tree buffers sized for 105 ps (bdfd786); placement density 0.64 after growth, stopped in global route without convergence
+     - 5cee1ab
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not routed
+     - not read
 
 Records
 -------
@@ -370,3 +424,8 @@ Records
 - *Clock-path slew on the routed tree*: why 12 tree pins of ``c3`` read over
   150 ps, the trials on its placement, the routed tree of ``c5``, the limit
   in the constraints and the clean rebuild ``c6``.
+- *Power over the lines and clock gates in the RTL*: the power window, where
+  the power sits over the lines, the gated groups and runs ``c7`` and
+  ``a2``.
+- *Weak fanout buffers sized before routing, run ft*: why ``c6``'s routed
+  paths were slow, the tree-stage sizing and its trial on ``c6``.
