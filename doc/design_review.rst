@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the slice was reviewed twice against the requirements,
+The plan of the slice was reviewed three times against the requirements,
 independently of its writing, by working concrete cases through it step by
 step. The table keeps each fault that was shown with a failing case, the fix
 now in the specification or the design, and the test or run for it. Bench runs
@@ -245,11 +245,54 @@ that change.
        session.
      - the integration notes' start-up section
 
+Clock gates in the datapath
+---------------------------
+
+Release 1.2 gates idle register groups of the datapath (specification,
+Clock gates in the datapath). The change was reviewed against the
+requirements and the specification alone, with cell and macro figures from
+the kit's Liberty files. Scan shift and capture, memory reads in every order,
+line starts, aborts and frame cuts, and the enable budgets at the slow corner
+were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - A register that a reset must clear through its D input is not clocked
+       while its gate is shut, so with no advance during reset it would leave
+       reset with its old or unknown value.
+     - medium
+     - No register that a reset clears sits behind an enable gate. Valid
+       bits and pointers stay ungated, and a gated data register is read
+       only with its valid bit.
+     - ``reset_core``, ``reset_both`` and ``reset_ring`` at the minimum
+       length from a random start, ``make reset-xcheck``, and
+       ``make check-memory-resets``
+   * - The filter stages and the coefficient read data load in nearly every
+       cycle of a line, yet the selection rule gated only groups that load
+       in a small share of them, and the text gave the same fact as a reason
+       not to gate.
+     - low
+     - The specification gives the reason: those groups are gated for the
+       cycles between lines and frames.
+     - sign-off power over the whole ``workload`` run and over its lines
+   * - The share of unchanged edges of the window write data was stated
+       without its source, and a frame's write rate gives about 95%.
+     - low
+     - The figure names the run it was read from.
+     - power by unit over the lines of ``c6``
+
 Status of the runs
 ------------------
 
-Every bench run named above passes on the RTL at 99313a6 under
-``signoff run --only lock,design,bench``. The rows covered by sign-off
+Every bench run named above passes on the RTL at 99313a6 (release 1.1) and
+at 5cee1ab (the main branch's clock gates) under sign-off's bench check, the
+latter in runs ``c7`` and ``c9``. The rows covered by sign-off
 timing, the clock report and the floorplan check were judged on the layout of
 run ``c3``, release 1.1 (run record *Clean rebuild of release 1.1*). Setup,
 hold, crossings, clock pin slew and port skew pass there, and so do the clock

@@ -520,6 +520,69 @@ register in the same 1.681 to 2.222 ns, with the ring tree at 1.746 to
 adds no clock delay. Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 
+Clock gates in the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the block's power is in the clock tree and the registers, and during
+a line most register edges leave Q unchanged. Register groups that take a new
+value in only a small share of the line's cycles are therefore clocked through
+the clock gate wrapper (``spr_clock_gate``), whose test enable is ``scan_en``,
+so every flop still shifts in scan. A gate's clock arrives ahead of its
+registers' clocks, so each enable is a register or a short cone of registers.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - group
+     - registers
+     - enable
+   * - memory read data, at each of the nine memories
+     - up to 544
+     - a flop of the macro's read enable, so the register loads in the cycle
+       after a read only (the macro changes its output only on a read)
+   * - copy of the mesh memory's read data in the position generator
+     - 64
+     - a two-flop delay of the read request
+   * - waiting records of each fetch lane
+     - two records a lane
+     - ``push`` and the record's write index
+   * - delay line from each lane's request to its extraction
+     - four stages a lane
+     - ``advance`` for the first stage, the previous stage's valid bit after it
+   * - packer beat FIFO
+     - 4 x 41
+     - ``complete`` and the write pointer
+   * - filter stages
+     - 824
+     - the valid bit of the stage before, ``tap_valid`` for the first
+
+A gated stage keeps its last record while its valid bit is low, and nothing
+reads a stage's data without its valid bit, so no stage has to be empty
+between lines. Valid bits, pointers and every register that a reset clears
+are clocked without an enable gate, and a gated data register holds whatever it last
+took, unknown after power-up, until its first load. The filter stages and
+the coefficient memories' read data take a new subpixel in nearly every cycle
+of a line, and they are gated for the cycles between lines and frames. The enables of the fetch lanes' first delay stage and of their
+``current`` record come from the advance decision, which is the deepest of
+these cones.
+
+Some idle groups stay ungated. The write data registers of the mesh and
+coefficient memories load from one ring bus, and synthesis merges their
+common bits into one set of 64 flops. Separate gates would keep three sets,
+148 flops ahead of the memories and as many again at the macro pins, for
+writes that come only from the ring. The window memories' write data registers
+(384 flops, unchanged on 97.6 to 97.9% of their edges over the lines of the
+``workload`` run on ``c6``) are clocked on the
+falling edge for the macro's input hold, and a gate there would need an
+inverted clock and an enable settled within half a period. The fetch lanes'
+row cache tags were gated in one trial (run ``a2``), which took 1.9 mW from
+the registers over the lines, but that run ended 0.4 mW above the same RTL
+without them (``c7``), with 230 more gate copies and 202 ECO clock delay
+buffers, so they stay ungated. Within a line, the unchanged edges of the coefficient transport stages and
+of the filter's data come from repeated values, which no enable can tell
+apart. Most of the position
+generator already sits behind gates.
+
 Synchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,23 +11,29 @@ functional and a scan shift mode.
 
 ![Routed layout](runs/final.png)
 
-The design is **not signed off**. Its final database is run `c3`, release
-1.1, built by `make signoff` from a clean checkout that was brought to the
-ECO's last fix before the ECO began (flow variant `base`, ECO variant
-`base_eco`), and rebuilt with equal figures by run `c4` from a clean
-checkout of the release commit. The main branch has since changed the clock
-tree, and its own clean rebuild, run `c6`, is described under *After release
-1.1*. The whole sign-off of it ends in SIGNOFF OPEN: every
-timing, electrical, physical and logic check passes, and the one open item is
-the mutant score, 25 of 30 against 26, listed in signoff/pending. The
-project's own scripts pass on the same database.
+The design is **not signed off**. The current release is 1.1 (commit
+8225c6d, final database of run `c3`, rebuilt with equal figures by run `c4`),
+whose whole sign-off ends in SIGNOFF OPEN with the mutant score (25 of 30
+against 26) as its one open item.
+
+The main branch has since added clock gates to the datapath RTL, measures
+power over the workload's lines, and sizes weak fanout buffers before
+routing. Run `c9`, a clean `make signoff` of that design, lowers power over
+the lines from 88.27 to 80.85 mW and over the whole workload from 52.27 to
+37.02 mW. Its sign-off failed only the record, which still held run `c6`'s
+figures, and the whole sign-off run again on its database with `--record`
+(which wrote runs/signoff.csv) ends in SIGNOFF PASS, the mutant score now
+reading 26 of 30. Two of the project's own checks fail on `c9`, though: the
+regional density at one memory's pins and the slew of one clock-tree net
+(signoff/pending). So the design is not signed off and the main branch is
+not a release. The release notes give its figures.
 
 ## Targets and results
 
 Figures are release 1.1's and come from run `c3` (RTL at 99313a6, flow at
 f19c4f4, ECO at 3d12396): its whole sign-off with `--record` (runs/signoff.csv
 as committed in 8225c6d) and the project's scripts as `make signoff` ran
-them. The main branch's figures are under *After release 1.1*. Bench figures are sign-off's
+them. Bench figures are sign-off's
 bench on the same RTL.
 
 | target | limit | measured | source |
@@ -61,127 +67,60 @@ bench on the same RTL.
 
 ## What is open
 
-- **Mutants.** 25 of 30 drawn mutants are caught, one short of the bar. The
-  five survivors change no port output within the specification's limits,
-  each with its reasoning in signoff/pending. Mutant 29's RTL gave the same
-  port traces as the design in all twelve bench runs, and mutant 5's did at
-  the specified ring rate with either reset in each cycle of a handshake.
-- The testbench runs the ring clock at 20 ns, faster than its 50 ns, except in
-  `workload`. At 2 ns, in the `errors` run's back-to-back writes, a
-  minimum-length ring reset is shorter than the core's handshake, and the
-  design then reports a wrong last-finished address. The bench does not check
-  that case, which lies outside the specification.
-- At the slow corner, 12 clock-tree pins of release 1.1's layout read more
-  than 150 ps of slew (worst 0.194 ns, none at the fast corner), on long
-  tree nets without the wide rule, the entry net and one column driver. The
-  main branch fixes them in the tree and states the limit in the
-  constraints (run `c6`: none over, worst 0.144 ns), but is not released
-  (*After release 1.1*; record *Clock-path slew on the routed tree*).
-- The routed layout still reads -0.713 ns of setup before the ECO (-0.986 ns
-  on the main branch's run `c6`), and the ECO needs its rounds to close it. The worst path runs through fanout
-  buffers of the smallest size that the estimates before routing read as
-  fast enough (record *Weak drivers buffered before routing*).
-- Clock gating in the RTL, which holds most of the remaining power, was not
-  attempted (record *Power by unit, runs rc1 and c3*).
-- At the slow corner the hold slack of `pix_ready` fell from 2.48 ns (rc1)
-  to 0.74 ns (c3), because rc1's hold repair had put three delay cells
-  (1.78 ns) on that path and c3's one-corner sessions put none; its budget
-  and reference did not move, and at the fast corner it keeps 0.24 ns.
-  Sign-off's excepted endpoints (1,826 in rc1, 1,822 in c3) count endpoint
-  pins, and the difference is antenna diodes on the reset nets only (record
+- **Mutants.** Release 1.1 catches 25 of 30 drawn mutants, one short of the
+  bar. On the main branch's RTL the draw catches 26 of 30 (20 of 20 in
+  control logic). Its four survivors change no port output within the
+  specification's limits: the slot wrap bit is constant at `V_TAPS` = 3,
+  bit 38 of the vertical coefficient word is masked on every read, the
+  ring's acknowledge guard reloads only values held while the handshake is
+  open, and the red lane's `same_word` compare is masked by the duplicate-tap
+  flag.
+- **Power over the lines.** The aim of 10% below run `c6` over the
+  workload's lines (79.44 mW) is missed: 80.85 mW in `c9`, 80.93 mW in `c7`
+  and 81.34 mW in `a2`, which also gated the lanes' row cache tags. What is
+  left is mostly data: the filter's multipliers, the coefficient memory reads
+  for every subpixel, and registers whose values repeat (record *Power over
+  the lines and clock gates in the RTL*). A third attempt was not run.
+- **Regional density and clock slew on the main branch.** On `c7` and `c9`
+  one 50 um region at the blue even memory's pins reads 0.78 after growth
+  against 0.65, and five pins of one `buf_2` tree net read 0.151 to 0.152 ns
+  against 150 ps at the slow corner. The fixes tried (run `c10`) were taken
+  back after its global route did not converge (signoff/pending). Release
+  1.1's own layout has 12 tree pins over 150 ps (worst 0.194 ns), which the
+  main branch's tree fixed from run `c6` on (record *Clock-path slew on the
+  routed tree*).
+- **Setup before the ECO.** The aim is -0.3 ns. Sizing weak fanout buffers
+  at the tree stage brought `c6`'s placement from -0.986 to -0.336 ns (run
+  `ft`) and the gated RTL from -0.915 ns (`c7`) to -0.536 ns (`c9`), with one
+  ECO round of repairs. The worst path left runs through an `a221oi_1` on a
+  long wire (record *Weak fanout buffers sized before routing, run ft*).
+- The testbench runs the ring clock at 20 ns, not 50 ns, except in
+  `workload`. At 2 ns, with the back-to-back writes of the `errors` run, a
+  minimum-length ring reset is shorter than the core's handshake and the
+  design reports a wrong last-finished address. That case lies outside the
+  specification and is not checked.
+- At the slow corner the hold slack of `pix_ready` fell from 2.48 ns (rc1) to
+  0.74 ns (c3), because rc1's hold repair had put three delay cells
+  (1.78 ns) on that path and c3's one-corner sessions put none. Its budget
+  and reference are unchanged, and at fast it keeps 0.24 ns (record
   *Hand-off budget and excepted endpoints, runs rc1 and c3*).
-- In shift, the constraints' hold exception from `rst_n` and `ring_rst_n`
-  rests on the test protocol, which holds both resets high while `scan_en` is
-  high. No check enforces it. In func mode `make check-reset-inputs` shows
-  that the two inputs reach only reset synchronizers.
-- The fetch unit's `line_abort` branch cannot be reached and is excluded
-  from coverage with its reason.
+- In shift, the hold exception from `rst_n` and `ring_rst_n` rests on the
+  test protocol holding both resets high while `scan_en` is high, and no
+  check enforces it. In func, `make check-reset-inputs` shows that both
+  inputs reach only reset synchronizers.
+- The fetch unit's `line_abort` branch cannot be reached and is excluded from
+  coverage with its reason.
+- `make lint` fails as committed, because Verilator cannot read the kit's
+  cell models (their primitives have no instance names).
 
-## Release 1.1
-
-Release 1.1 is the same RTL (99313a6) and the same placement as 1.0, with
-area and power recovered in the flow:
-
-- Hold is repaired after the tree in four sessions of one corner and mode
-  each. The tree and global-route stages, which load both corners, had bought
-  about 2,800 hold buffers for misses that sign-off does not see (record *Hold
-  repair one corner at a time*).
-- The ring tree is built in two halves around the middle of its registers,
-  and the tree meets the shift skew itself, so the ECO adds no clock delay
-  buffers. Each tree stage takes the smallest buffer within 15 ps of the best
-  delay (record *Ring tree, stage sizing and clock slew*).
-- Gates with no stronger size that drive long wires are buffered before
-  routing (record *Weak drivers buffered before routing*).
-- The ECO sizes up an output port's buffer over its load limit.
-
-| figure | 1.0 (`rc1`) | 1.1 (`c3`) | target of 1.1 |
-| --- | --- | --- | --- |
-| standard cells in the layout, fill and taps aside | 71,652 | 68,483 | at most 69,500 |
-| hold buffers in the layout | 2,943 | 39 | reported; each repairs a real miss at the fast corner within the 0.05 ns margin |
-| cell area (sign-off `cell_area_um2`) | 1,448,377 um2 | 1,388,644 um2 | at most 1,415,000 um2 |
-| power on the workload at typical | 54.7 mW | 51.6 mW | at most 53.5 mW |
-| setup, func, slow | +0.068 ns | +0.037 ns | not negative |
-| worst hold | +0.040 ns | +0.041 ns | not negative |
-| clk_core skew in shift, slow | 0.574 ns after 137 ECO clock delays | 0.516 ns, none | at most 0.6 ns |
-
-Every target of the table is met, and every check that 1.0 met is met by
-1.1 (record *Clean rebuild of release 1.1*).
-
-Its verdict is SIGNOFF OPEN, with the mutant score as the one open item, so
-the block is not signed off. Release 1.1 is commit 8225c6d: its flow,
-constraints and RTL are those of 3d12396, and later commits up to 8225c6d
-change records, documents and the layout of flow/scripts/clock_tree.tcl
-(procs used once inlined, shorter comments), whose tree on rc1's placement is
-byte-identical to 3d12396's. Run `c4`, a fresh clone of 8225c6d with an
-empty build folder, ran `make signoff` end to end in 123 minutes: sign-off
-ended in SIGNOFF OPEN with 29 checks passed (the record check among them)
-and only the mutants open, every project script that `make signoff` runs
-passed, and every sign-off figure equals run `c3`'s (record *Clean rebuild of
-release 1.1*).
-
-## After release 1.1
-
-Commit 812590a changes the clock tree: every tree net longer than 300 um
-takes the wide rule, each quarter of the spine feeds eight or sixteen
-columns, and a repeater splits any tree wire over 1,000 um. The constraints
-now limit clock-path slew to 150 ps, which the clock report reads. Run `c6`,
-a fresh clone of 812590a, ran `make signoff` end to end in 130 minutes.
-Every project script passed, and sign-off failed only on the record check:
-its excepted endpoint count read 1,870 against the recorded 1,822 (2%
-allowed). The count includes antenna diodes on the reset nets, and those
-differ (44 against 20) while the registers and gates are the same. The whole
-sign-off was run again on the same database with `--record`, which wrote
-runs/signoff.csv and ended in SIGNOFF OPEN with only the mutants open
-(record *Clock-path slew on the routed tree*).
-
-| figure | 1.1 (`c3`, `c4`) | main (`c6`) |
-| --- | --- | --- |
-| standard cells in the layout, fill and taps aside | 68,483 | 68,882 |
-| cell area | 1,388,644 um2 | 1,391,687 um2 |
-| power on the workload at typical | 51.6 mW | 52.3 mW |
-| setup, func, slow | +0.037 ns | +0.061 ns |
-| worst hold (shift, fast) | +0.041 ns | +0.032 ns |
-| clk_core skew, func and shift, slow | 0.516 ns | 0.541 ns |
-| latest clk_core insertion, slow | 2.185 ns | 2.222 ns |
-| tree pins over 150 ps of slew, slow | 12 (worst 0.194 ns) | none (worst 0.144 ns) |
-
-The main branch meets every target of release 1.1 and every limit of 1.0.
-It is not a release: no `make signoff` of it has yet passed in one run
-against its own record.
-
-## Release 1.0
-
-Release 1.0 is commit a1c3a33, whose final database was run `rc1` (54.7 mW,
-71,652 cells, 1,448,377 um2, setup +0.068 ns, hold +0.040 ns). It rebuilds
-from a clean clone of that commit with `make signoff`, which took 121 minutes
-for run `rc2` and gave the same database and figures as `rc1` (record *Clean
-rebuild and sign-off, run rc1*).
+The release notes, with what changed in each release, its figures and how to
+rebuild it, are in *Release notes* under doc/.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, release notes (`releases.rst`) |
 | `rtl/` | SystemVerilog, one module per file, top `spr_slice` |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
