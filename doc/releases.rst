@@ -184,7 +184,11 @@ Run ``c10`` added a wider placement spreading and a local tree sized for
 105 ps of estimated slew. Its placement passed the density check (0.64 after
 growth), but it made 820 gate copies where ``c9`` made 662, its global route
 did not converge on overflow after more than 160 extra iterations, and it was
-stopped; both changes were taken back. So the main branch misses two of its
+stopped; both changes were taken back. Run ``c11`` then took ``c9``'s
+placement through the 105 ps tree alone to detailed route. Its global route
+converged as ``c9``'s did and the ``buf_2`` net came under the limit, but the
+ring mux output read 0.180 ns before the ECO, driving the larger first
+buffer of the ring tree, so that change stays out too. So the main branch misses two of its
 own checks and the power aim over the lines, and release 1.1 stays current.
 
 Main branch after release 1.1

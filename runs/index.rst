@@ -372,6 +372,15 @@ the standard-cell area.
      - not converged
      - not routed
      - not read
+   * - ``c11``, ``c9``'s placement, tree to detailed route with local tree buffers sized for 105 ps of estimated slew (clock report before the ECO: the ``buf_2`` net under 150 ps, ring mux output 0.180 ns, 3 pins over)
+     - 5cee1ab
+     - detailed route, before the ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
 
 Records
 -------

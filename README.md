@@ -84,8 +84,10 @@ bench on the same RTL.
 - **Regional density and clock slew on the main branch.** On `c7` and `c9`
   one 50 um region at the blue even memory's pins reads 0.78 after growth
   against 0.65, and five pins of one `buf_2` tree net read 0.151 to 0.152 ns
-  against 150 ps at the slow corner. The fixes tried (run `c10`) were taken
-  back after its global route did not converge (signoff/pending). Release
+  against 150 ps at the slow corner. The fixes tried were taken back: a
+  wider placement spreading made run `c10`'s global route fail to converge,
+  and a tighter tree sizing (run `c11`) moved the slew miss to the ring
+  mux's output (signoff/pending). Release
   1.1's own layout has 12 tree pins over 150 ps (worst 0.194 ns), which the
   main branch's tree fixed from run `c6` on (record *Clock-path slew on the
   routed tree*).
