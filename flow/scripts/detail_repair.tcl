@@ -11,6 +11,12 @@ remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 30 -skip_last_gasp
 detailed_placement
+
+# The repair's buffers can crowd a region at the memory pins again.
+source [file join [file dirname [info script]] spread_cells.tcl]
+if {[spread_regions 0.52 3] > 0.52} {
+    detailed_placement
+}
 check_placement
 
 source [file join [file dirname [info script]] global_connect.tcl]

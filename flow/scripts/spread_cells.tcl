@@ -16,7 +16,7 @@ proc density {key} {
 set ::spread_bin_area [expr {2500.0 * [[ord::get_db_block] getDefUnits] ** 2}]
 
 proc spread_regions {limit radius} {
-    global free used members segments
+    global free used members segments turns
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set bin [expr {50 * $dbu}]
@@ -34,6 +34,7 @@ proc spread_regions {limit radius} {
     array unset used
     array unset members
     array unset segments
+    array unset turns
 
     # Free row area per region
     foreach row $rows {
@@ -126,24 +127,26 @@ proc spread_regions {limit radius} {
                 continue
             }
 
-            # Nearest row inside the chosen region
+            # A row and column of the chosen region, taken in turn, nearest
+            # rows first, so that the moved cells do not all land on one
+            # spot for legalization to push apart.
             lassign [$inst getLocation] x y
             set width [[$inst getMaster] getWidth]
-            set place ""
+            set places {}
             foreach segment $segments($target) {
                 lassign $segment row_y low high
-                if {$high - $low < $width + 2 * $inset} {
-                    continue
-                }
-                set cost [expr {abs($row_y - $y)}]
-                if {$place eq "" || $cost < [lindex $place 0]} {
-                    set place [list $cost $row_y [expr {min(max($x, $low + $inset), $high - $inset - $width)}]]
+                if {$high - $low >= $width + 2 * $inset} {
+                    lappend places [list [expr {abs($row_y - $y)}] $row_y $low $high]
                 }
             }
-            if {$place eq ""} {
+            if {![llength $places]} {
                 continue
             }
-            lassign $place cost y x
+            set turn [expr {[info exists turns($target)] ? $turns($target) : 0}]
+            set turns($target) [expr {$turn + 1}]
+            lassign [lindex [lsort -integer -index 0 $places] [expr {$turn % [llength $places]}]] cost y low high
+            set share [expr {fmod($turn * 0.618034, 1.0)}]
+            set x [expr {$low + $inset + round($share * ($high - $low - 2 * $inset - $width))}]
             $inst setLocation $x $y
             foreach {key part} $overlaps {
                 set used($key) [expr {$used($key) - $part}]
