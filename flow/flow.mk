@@ -81,6 +81,10 @@ ECO_CHAIN_SPAN ?= 20
 ECO_ISOLATE_SLACK ?= 0.3
 ECO_ISOLATE_SLEW ?= 0.5
 ECO_SKEW_TARGET ?= 0.56
+# The SDC's clock-path slew limit, and the slew above which a tree driver is
+# sized up in a repair round
+ECO_CLOCK_SLEW ?= 0.150
+ECO_CLOCK_SLEW_TARGET ?= 0.145
 ECO_MEMORY_LIBS := $(FLOW_MEMORY_LIBS) $(patsubst %slow_1p08V_125C.lib,%typ_1p20V_25C.lib,$(filter %slow_1p08V_125C.lib,$(FLOW_MEMORY_LIBS)))
 ECO_MEASURES := func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C \
                 shift:slow_1p08V_125C shift:typ_1p20V_25C shift:fast_1p32V_m40C
@@ -93,7 +97,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl SPR_MEMORY_LIBS=$(FLOW_WORK)/lib \
         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_BUFFER=$(ECO_WIRE_BUFFER) ECO_CHAIN_SPAN=$(ECO_CHAIN_SPAN) \
         ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW) \
-        ECO_SKEW_TARGET=$(ECO_SKEW_TARGET)
+        ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
 
 .PHONY: eco
 eco: $(ECO_MEMORY_LIBS)
@@ -145,7 +149,7 @@ eco: $(ECO_MEMORY_LIBS)
 .PHONY: eco-judge-check
 eco-judge-check:
 	$(ECO_JUDGE) $(FLOW_ROOT)/tests/cases/eco/met.txt
-	@for case in hold_miss:1 slew_miss:1 lost_session:2 bad_figure:2; do \
+	@for case in hold_miss:1 slew_miss:1 clock_slew_miss:1 lost_session:2 bad_figure:2; do \
 	    verdict=0; $(ECO_JUDGE) $(FLOW_ROOT)/tests/cases/eco/$${case%:*}.txt || verdict=$$?; \
 	    if [ $$verdict -ne $${case#*:} ]; then echo "eco-judge-check: $${case%:*} gave $$verdict"; exit 1; fi; \
 	    echo "eco-judge-check: $${case%:*} rejected ($$verdict)"; \

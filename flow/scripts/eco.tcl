@@ -225,13 +225,43 @@ proc electrical_misses {kind} {
     return $misses
 }
 
+# Clock tree pins over a slew, with the cell that drives each
+# The SDC's clock-path limit of 0.150 ns does not make the timer's slew
+# violators: on run c9 five pins of one buf_2 net read 0.1506 ns in the
+# clock report and none here. So the pins of every clock net are read one by
+# one, from the same extraction as the clock report.
+proc clock_slew_pins {limit} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set over {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [sta::find_pin $name]
+            if {$pin ne "" && $pin ne "NULL" && [get_property $pin slew_max] > $limit} {
+                lappend over $name
+            }
+        }
+        foreach name $over {
+            lappend pins [list $name $driver]
+        }
+    }
+    return $pins
+}
+
 proc report_figures {label} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
-    puts [format "eco: %s mode=%s corner=%s setup=%.4f tns=%.4f hold=%.4f slew=%d capacitance=%d fanout=%d" \
+    puts [format "eco: %s mode=%s corner=%s setup=%.4f tns=%.4f hold=%.4f slew=%d capacitance=%d fanout=%d clock_slew=%d" \
         $label $::mode $::corner [expr {$setup * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
         [expr {$hold * 1e9}] [electrical_misses max_slew] [electrical_misses max_capacitance] \
-        [electrical_misses max_fanout]]
+        [electrical_misses max_fanout] [llength [clock_slew_pins $::env(ECO_CLOCK_SLEW)]]]
 }
 
 if {$step eq "measure"} {
@@ -394,6 +424,34 @@ if {$mode eq "func" && $role eq "slow"} {
 
     # Weak drivers, each buffer placed on its gate
     isolate_drivers $weak $::env(ECO_WIRE_BUFFER) isolate eco
+}
+
+# Clock tree drivers near the clock-path slew limit
+# A buffer or mux whose net has a pin over ECO_CLOCK_SLEW_TARGET at the slow
+# corner takes the next size. Routed local nets carry about 0.35 fF/um with
+# coupling against the tree's estimate of 0.2, so a few buffers sized for
+# 120 ps read just over 150 (run c9: one buf_2 net at 0.1506 ns).
+if {$role eq "slow"} {
+    set larger {
+        sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+        sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_1 sg13g2_mux2_2
+    }
+    set sized {}
+    foreach entry [clock_slew_pins $::env(ECO_CLOCK_SLEW_TARGET)] {
+        lassign $entry name driver
+        if {$driver eq "" || [dict exists $sized [$driver getName]]} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![dict exists $larger $master]} {
+            puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, driver [$driver getName] ($master) has no larger size"
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        dict set sized [$driver getName] 1
+        puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, [$driver getName] sized from $master to [dict get $larger $master]"
+    }
+    puts "eco: [dict size $sized] clock drivers sized for slew"
 }
 
 # Early clock sinks in shift

@@ -6,7 +6,7 @@ import math
 import sys
 
 SLACKS = ("setup", "tns", "hold")
-COUNTS = ("slew", "capacitance", "fanout")
+COUNTS = ("slew", "capacitance", "fanout", "clock_slew")
 
 
 def read_figures(path):
