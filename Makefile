@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: check cases cases-check bench mutants coverage lint early-ci
+.PHONY: check cases cases-check bench mutants coverage lint lint-bad early-ci
 
 # Test cases from the reference model
 cases:
@@ -28,15 +28,27 @@ mutants:
 coverage:
 	signoff run signoff/spr_slice.toml --only coverage --out build/signoff/coverage
 
+# The RTL against black boxes of the kit cells and memories it instantiates,
+# since Verilator cannot read the kit's cell models. Outputs that the RTL
+# leaves open on purpose (the divided-clock enables' look-ahead) are allowed,
+# and so are resets used both ways: the synchronized resets clear most
+# registers asynchronously and the registers that feed memory inputs on a
+# clock edge (plan, section "Resets").
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	    $(wildcard rtl/*.sv) --top-module spr_slice
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
+	    tests/cases/lint/kit_cells.sv $(wildcard rtl/*.sv) --top-module spr_slice
+
+# The bad case truncates a 9-bit sum into an 8-bit register and must fail.
+lint-bad:
+	@if verilator --lint-only -Wall tests/cases/lint/bad_width.sv --top-module bad_width > build/lint_bad.txt 2>&1; then \
+	    cat build/lint_bad.txt; echo "lint-bad: the truncation passed"; exit 1; fi
+	@grep -q '%Warning-WIDTH' build/lint_bad.txt
+	@echo "lint-bad: rejected as expected"
 
 # What CI runs on every landing
 # The testbench runs beside the flow, each with its own threads.
 .PHONY: check-flow
-check: cases-check check-memory-resets check-memory-resets-bad check-reset-inputs check-reset-inputs-bad divider-equiv divider-equiv-bad \
+check: lint lint-bad cases-check check-memory-resets check-memory-resets-bad check-reset-inputs check-reset-inputs-bad divider-equiv divider-equiv-bad \
        power-by-unit-bad
 	mkdir -p build
 	$(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
