@@ -245,11 +245,11 @@ proc clock_slew_pins {limit} {
             set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             set pin [sta::find_pin $name]
             if {$pin ne "" && $pin ne "NULL" && [get_property $pin slew_max] > $limit} {
-                lappend over $name
+                lappend over [list $name $iterm]
             }
         }
-        foreach name $over {
-            lappend pins [list $name $driver]
+        foreach entry $over {
+            lappend pins [list {*}$entry $driver]
         }
     }
     return $pins
@@ -427,31 +427,56 @@ if {$mode eq "func" && $role eq "slow"} {
 }
 
 # Clock tree drivers near the clock-path slew limit
-# A buffer or mux whose net has a pin over ECO_CLOCK_SLEW_TARGET at the slow
-# corner takes the next size. Routed local nets carry about 0.35 fF/um with
-# coupling against the tree's estimate of 0.2, so a few buffers sized for
-# 120 ps read just over 150 (run c9: one buf_2 net at 0.1506 ns).
+# A pin over ECO_CLOCK_SLEW_TARGET at the slow corner is mended at its
+# driver. A buffer or mux takes the next size: routed local nets carry about
+# 0.35 fF/um with coupling against the tree's estimate of 0.2, so a few
+# buffers sized for 120 ps read just over 150 (run c9: one buf_2 net at
+# 0.1506 ns). A clock gate has no larger size, and legalization can leave
+# the buffer after it far away (run c12: 97 um to a buf_8, 0.209 ns), so that
+# buffer moves next to its gate. Any other pin that a driver without a larger
+# size reaches gets a buffer of its own halfway to it (run c12: the ring
+# mux's shift input, 1,190 um from its buf_16 on the spine, 0.158 ns).
 if {$role eq "slow"} {
     set larger {
         sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
         sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_1 sg13g2_mux2_2
     }
-    set sized {}
+    set mended {}
     foreach entry [clock_slew_pins $::env(ECO_CLOCK_SLEW_TARGET)] {
-        lassign $entry name driver
-        if {$driver eq "" || [dict exists $sized [$driver getName]]} {
+        lassign $entry name iterm driver
+        if {$driver eq "" || [dict exists $mended [$driver getName]]} {
             continue
         }
         set master [[$driver getMaster] getName]
-        if {![dict exists $larger $master]} {
+        if {[dict exists $larger $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            dict set mended [$driver getName] 1
+            puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, [$driver getName] sized from $master to [dict get $larger $master]"
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[string match sg13g2_*lgcp* $master] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            lassign [$driver getLocation] x y
+            $load setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+            dict set mended [$driver getName] 1
+            puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, [$load getName] moved next to its gate [$driver getName]"
+            continue
+        }
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
             puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, driver [$driver getName] ($master) has no larger size"
             continue
         }
-        $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-        dict set sized [$driver getName] 1
-        puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, [$driver getName] sized from $master to [dict get $larger $master]"
+        lassign [[$driver getFirstOutput] getAvgXY] found from_x from_y
+        lassign [$iterm getAvgXY] found to_x to_y
+        set buffer [add_buffer [[ord::get_db] findMaster sg13g2_buf_8] clock_slew clock_slew_net [$iterm getNet] \
+            [list $iterm] [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] CLOCK]
+        dict set mended [$driver getName] 1
+        puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, $buffer put halfway from [$driver getName] ($master)"
     }
-    puts "eco: [dict size $sized] clock drivers sized for slew"
+    puts "eco: [dict size $mended] clock drivers mended for slew"
 }
 
 # Early clock sinks in shift
@@ -528,12 +553,12 @@ if {$mode eq "shift" && $role eq "slow"} {
     puts "eco: [dict size $groups] clock delay buffers"
 }
 
-# Legalize only the cells that the repair added or resized
+# Legalize only the cells that the repair added, resized or moved
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
