@@ -510,14 +510,16 @@ first spine edge on its side, ahead of the edge's repeater, which pays for
 that extra stage. The spine, the upper local nets and every tree net longer
 than 300 um use double width and spacing on Metal4 and Metal5, which the
 wire estimates assume for all clock wires. Every tree pin stays within
-150 ps of slew at the slow corner, and the constraints state that limit
-(``set_max_transition -clock_path``). On the routed layout of run ``c6``,
-with extracted parasitics, clk_core reaches its registers and memories in
-1.681 to 2.222 ns at the slow corner (0.541 ns of skew) and in 0.768 to
-1.013 ns at the fast corner, and in shift at the slow corner it reaches every
-register in the same 1.681 to 2.222 ns, with the ring tree at 1.746 to
-2.123 ns. The worst tree pin reads 0.144 ns of slew there. The timing ECO
-adds no clock delay. Release 1.1 (run ``c3``) has the earlier tree with four
+150 ps of slew at every corner, and the constraints state that limit
+(``set_max_transition -clock_path``). The timing ECO counts the tree pins over
+it on the routed layout and mends them: a buffer or mux takes the next size,
+the buffer after a clock gate copy moves next to the gate, and a far pin of a
+driver with no larger size gets a buffer of its own halfway. On release
+1.2's layout (run ``c15``) that put a ``buf_8`` halfway along the spine edge
+to the ring mux's shift input, and, with extracted parasitics, clk_core
+reaches its registers and memories in 1.706 to 2.252 ns at the slow corner
+(0.546 ns of skew) in func and in shift, and the worst tree pin reads
+0.144 ns of slew. Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 
 Clock gates in the datapath
