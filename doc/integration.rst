@@ -15,6 +15,13 @@ memories over an 8-bit ring on clk_ring that passes through both slices in
 turn. The behaviour is given in *Tucuman-SPR slice: specification* and the
 ports in *Tucuman-SPR slice: interface*.
 
+Release 1.2 (run ``c15``) keeps the ports, the pin order, the floorplan and
+the supplies described here. Its RTL adds clock gates in the datapath, and
+its own hand-off views, which ``make handoff`` writes from ``c15`` and ``make
+handoff-check`` checks against its constraints and clock report, are the ones
+to integrate; its figures are in the README and in *Release notes*. The
+figures of this note were not rewritten from ``c15``.
+
 The figures below come from run ``c3``, the final database of release 1.1,
 unless another run is named. Run ``c3`` rebuilt the block from an empty build
 folder (flow variant ``base``, flow stages up to GDS from a fresh clone at

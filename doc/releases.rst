@@ -3,8 +3,124 @@ Release notes
 
 A release of the slice is a commit whose ``make signoff`` has been run end to
 end from a clean checkout with an empty build folder, and recorded together
-with the database it built. Neither release so far is signed off, because
+with the database it built. Releases 1.0 and 1.1 are not signed off, because
 the mutant score is still open in both.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ea4873d. It moves the power figure to the workload's
+lines and recovers power there with clock gates in the RTL, on the main
+branch's clock tree (the 150 ps limit in the constraints):
+
+- Sign-off's power is counted over the workload's lines, from the first
+  ``line_start`` of the line sequence to the end of the last output beat
+  (scripts/workload_window.sh reads the two times), and ``make power-whole``
+  gives the whole-run figure beside it (record *Power over the lines and
+  clock gates in the RTL*).
+- Commit 5cee1ab gates the memories' read data, the fetch lanes' waiting
+  records and delay line, the packer's FIFO and the filter stages
+  (specification, Clock gates in the datapath).
+- Commit 5281244 sizes up weak fanout buffers at the tree stage, and cb0d75b
+  lets the legalizer search further after the global-route repair (record
+  *Weak fanout buffers sized before routing, run ft*).
+- Commit 586711b ends the placement's spreading at limits of 0.50 and 0.52
+  and spreads the moved cells over their target region, which clears the
+  crowded region at the blue even memory's pins (record *Regional density
+  and clock-tree slew, runs t1, t2 and c12*).
+- Commits 39c762b and e5fb832 let the ECO count clock-tree pins over 150 ps,
+  and mend them: it sizes up their buffer or mux, moves the buffer after a
+  clock gate next to it, and gives a far pin of an unsizable driver a buffer
+  of its own halfway (same record).
+- ``make lint`` passes and runs in ``make check`` (b0878bf).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (``c3``)
+     - main before (``c6``)
+     - 1.2 (``c15``)
+     - target of 1.2
+   * - power over the lines, typical (sign-off ``power_mw``)
+     - not measured
+     - 88.27 mW
+     - 81.46 mW
+     - at most 79.44 mW: missed by three attempts
+   * - power over the whole workload, typical
+     - 51.65 mW
+     - 52.27 mW
+     - 37.30 mW
+     - at most 51.65 mW
+   * - standard cells in the layout, fill and taps aside
+     - 68,483
+     - 68,882
+     - 67,811
+     - at most 69,500
+   * - cell area (sign-off ``cell_area_um2``)
+     - 1,388,644 um2
+     - 1,391,687 um2
+     - 1,384,857 um2
+     - at most 1,415,000 um2
+   * - tree pins over 150 ps, every corner and mode
+     - 12 (0.194 ns)
+     - none
+     - none (worst 0.144 ns)
+     - none
+   * - setup before the ECO, func, slow
+     - -0.713 ns
+     - -0.986 ns
+     - -0.285 ns
+     - aim at least -0.3 ns
+   * - ECO rounds with repairs
+     - 2
+     - 2
+     - 2
+     - at most 2
+   * - setup, func, slow
+     - +0.037 ns
+     - +0.061 ns
+     - +0.026 ns
+     - not negative
+   * - worst hold
+     - +0.041 ns
+     - +0.032 ns
+     - +0.009 ns (shift, fast)
+     - not negative
+   * - clk_core skew / latest insertion, func, slow
+     - 0.516 / 2.185 ns
+     - 0.541 / 2.222 ns
+     - 0.546 / 2.252 ns
+     - at most 0.6 / 2.7 ns
+   * - worst 50 um region after growth
+     - 0.65
+     - 0.65
+     - 0.64
+     - at most 0.65
+   * - mutants caught
+     - 25 of 30
+     - 25 of 30
+     - 26 of 30 (20 of 20 in control logic)
+     - at least 26
+
+The power over the lines is 7.7% below ``c6``'s, against the 10% aimed at.
+Three attempts missed it: the datapath gates (``c9``, 80.85 mW), the same with
+the lane tags and read addresses gated (``a2``, 81.34 mW) and local tree
+stages that may take a smaller buffer (``c13``, 79.61 mW, record *Clock-tree
+sizing for power over the lines, trials t3 and run c13*). 1.2 reads 0.61 mW
+over ``c9``: its ECO took two rounds of repairs against one, and its shift
+skew step added 95 clock delay buffers. Every other target is met, and 1.2
+meets every check that 1.1 met. Run ``c15``, ``make signoff`` from a clean
+checkout of ea4873d with an empty build folder, took 183 minutes and ends in
+SIGNOFF PASS (30 checks passed), with the record check passing against the
+committed runs/signoff.csv in the same run and every one of the project's
+scripts passing on the same database (record *Release 1.2, run c15*).
+
+To rebuild release 1.2, check out the release commit and run ``make signoff``
+with an empty build folder::
+
+    git checkout ea4873d
+    make signoff
 
 Release 1.1
 -----------
@@ -89,12 +205,10 @@ and run ``make signoff`` with an empty build folder::
     git checkout 8225c6d
     make signoff
 
-Main branch toward release 1.2
-------------------------------
+Runs toward release 1.2
+-----------------------
 
-Release 1.2 is to bring the power figure to the block's operating point and
-recover power there with clock gates in the RTL. The main branch has these
-changes, none of them released yet:
+Before release 1.2, the main branch had these changes:
 
 - Sign-off's power is counted over the workload's lines, from the first
   ``line_start`` of the line sequence to the end of the last output beat
@@ -188,8 +302,9 @@ stopped; both changes were taken back. Run ``c11`` then took ``c9``'s
 placement through the 105 ps tree alone to detailed route. Its global route
 converged as ``c9``'s did and the ``buf_2`` net came under the limit, but the
 ring mux output read 0.180 ns before the ECO, driving the larger first
-buffer of the ring tree, so that change stays out too. So the main branch misses two of its
-own checks and the power aim over the lines, and release 1.1 stays current.
+buffer of the ring tree, so that change stays out too. So at that point the
+main branch missed two of its own checks and the power aim over the lines,
+and release 1.1 stayed current.
 
 Main branch after release 1.1
 -----------------------------

@@ -381,6 +381,78 @@ the standard-cell area.
      - 0
      - 0 (router)
      - not read
+   * - ``t1``, ``c9``'s synthesis and floorplan, placement to global route with the spreading of 586711b (worst region 0.64 after growth)
+     - 5cee1ab
+     - global route
+     - -0.129
+     - -5.7
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - ``t2``, ``c9``'s routed database through the ECO of 39c762b (clock pins over 150 ps counted and sized; 0 over after it)
+     - 5cee1ab
+     - routed, ECO
+     - +0.169
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - ``t3``, tree stage alone on ``c9``'s placement with ten stage delays and tolerances (record *Clock-tree sizing for power over the lines, trials t3 and run c13*)
+     - 5cee1ab
+     - tree, estimated
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - ``c12``, clean clone of 39c762b, ``make signoff`` (before the ECO -0.285 ns, TNS -0.885, 5 clock pins over 150 ps no size mends); stopped in the first ECO round
+     - 5cee1ab
+     - routed, before the ECO
+     - -0.285
+     - -0.885
+     - +0.026
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c13``, clean clone of c4c277b (local tree tolerance 0.03 ns), ``make signoff`` (79.61 mW over the lines, 35.64 mW whole run; three ECO rounds; clock report failed on 3 pins; record failed)
+     - 5cee1ab
+     - routed, filled, streamed
+     - +0.095
+     - 0
+     - +0.027
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.377
+   * - ``t4``, ``c12``'s routed database through the ECO of e5fb832 (met at round 3 input, 0 clock pins over 150 ps); whole sign-off with ``--record``: SIGNOFF PASS
+     - 5cee1ab
+     - routed, filled, streamed
+     - +0.026
+     - 0
+     - +0.009
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.385
+   * - ``c14``, clean clone of e5fb832, ``make signoff``; stopped in the first ECO round to start ``c15``, which builds the same flow
+     - 5cee1ab
+     - routed, before the ECO
+     - -0.285
+     - -0.885
+     - +0.026
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c15``, clean clone of ea4873d (release 1.2), ``make signoff``, 183 minutes: SIGNOFF PASS with the record compared in the same run, every project script passing, 81.46 mW over the lines and 37.30 mW whole run (record *Release 1.2, run c15*)
+     - 5cee1ab
+     - routed, filled, streamed
+     - +0.026
+     - 0
+     - +0.009
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.385
 
 Records
 -------
@@ -438,3 +510,14 @@ Records
   ``a2``.
 - *Weak fanout buffers sized before routing, run ft*: why ``c6``'s routed
   paths were slow, the tree-stage sizing and its trial on ``c6``.
+- *Regional density and clock-tree slew, runs t1, t2 and c12*: why a region
+  at the blue even memory's pins stayed crowded and one tree net read
+  0.151 ns, the spreading and ECO fixes, and the clock pins of ``c12`` that no
+  larger size mends.
+- *Clock-tree sizing for power over the lines, trials t3 and run c13*: the
+  ``buf_4`` taken on delay alone, the tree trials and the third attempt at
+  the power aim.
+- *Release 1.2, run c15*: the release run of ea4873d, its ECO rounds,
+  sign-off, the project's scripts and the table against ``c6`` and 1.1.
+- *Slack by clock domain pair, run c15*: worst setup and hold per pair of
+  clocks on release 1.2's layout (written by scripts/domain_slack.sh).
