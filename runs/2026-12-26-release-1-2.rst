@@ -46,7 +46,14 @@ committed runs/signoff.csv in the same run::
     figures: bench_line_cycles=1041 bench_first_beat_cycles=21 synth_cells=52922 die_area_um2=5.816e+06 core_area_um2=5.6639e+06 cell_area_um2=1.3849e+06 wire_length_um=8.7877e+06 power_mw=81.459 period_ns=9.259 setup_slack_ns=0.026217 hold_slack_ns=0.009469 timed_endpoints=47596 exceptions=9 excepted_endpoints=1750 max_delays_ns=49.259
     SIGNOFF PASS spr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its notes that bear on what the pass covers: the kit's extra DRC rules and
+After the make, ``signoff run signoff/spr_slice.toml --release -j 8 -D
+layout=base_eco`` on the same database (the release bars, with nothing
+allowed open) took 1,171 s and ended the same way::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS spr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The notes of both runs that bear on what the pass covers: the kit's extra DRC rules and
 density were not run (``decks.extra_rules`` is false above 10,000 cells); 128
 of 36,342 compare points of the RTL check rest on 20,000 random cycles
 (filter slices) rather than a proof; equivalence and the RTL check compare

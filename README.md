@@ -16,7 +16,8 @@ Its `make signoff`, from a clean checkout with an empty build folder, ends in
 **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not
 applicable), with the record check passing against the committed
 runs/signoff.csv in the same run and every one of the project's scripts
-passing on the same database. One target of the release is missed and
+passing on the same database; `signoff run --release` on that database
+passes too. One target of the release is missed and
 listed below: power over the workload's lines.
 
 ## Targets and results
@@ -89,6 +90,10 @@ are sign-off's bench on the same RTL.
   test protocol holding both resets high while `scan_en` is high, and no
   check enforces it. In func, `make check-reset-inputs` shows that both
   inputs reach only reset synchronizers.
+- Sign-off does not run the kit's extra DRC rules or its density rules on a
+  design of over 10,000 cells, counts power without glitches (activity from
+  a run without cell delays), and takes IR drop as static with ideal supplies
+  at the TopMetal1 pins; none of these was run by the project either.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded from
   coverage with its reason.
 
