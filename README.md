@@ -93,7 +93,7 @@ are sign-off's bench on the same RTL.
 - Sign-off does not run the kit's extra DRC rules or its density rules on a
   design of over 10,000 cells, counts power without glitches (activity from
   a run without cell delays), and takes IR drop as static with ideal supplies
-  at the TopMetal1 pins; none of these was run by the project either.
+  at the TopMetal1 pins; none of these was run on release 1.2's layout.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded from
   coverage with its reason.
 
