@@ -15,6 +15,7 @@ module spr_line_control (
     output logic        run,
     output logic        slice,
     output logic        frame_go,
+    output logic        frame_flip,
     output logic        line_go,
     output logic [9:0]  line_number,
     output logic        line_abort,
@@ -31,7 +32,11 @@ module spr_line_control (
     logic        line_start_sample;
     logic        frame_start_sample;
     logic        frame_running;
-    logic        frame_toggle;
+    logic        frame_target;
+    logic        half_edge_now;
+    logic        restart_wait_half;
+    logic        restart_wait_load;
+    logic        restart_load;
     logic [10:0] line_base;
     logic [10:0] release_next;
 
@@ -73,14 +78,12 @@ module spr_line_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_running <= 1'b0;
-            frame_toggle <= 1'b0;
             lines_started <= 11'd0;
             release_bound <= 11'd0;
         end else if (!control_run) begin
             frame_running <= 1'b0;
         end else if (frame_go) begin
             frame_running <= 1'b1;
-            frame_toggle <= ~frame_toggle;
             lines_started <= 11'd0;
             release_bound <= 11'd0;
         end else if (line_go) begin
@@ -89,19 +92,55 @@ module spr_line_control (
         end
     end
 
+    // Writer restart
+    // The writer must restart on the second clk_half edge at or after the edge
+    // that sampled frame_start, so its frame bit is loaded on the first
+    // non-clk_half edge after the first clk_half edge at or after that edge.
+    // Each frame_start times the restart afresh, and a frame_start that comes
+    // before the previous one has reached the writer does not flip the frame
+    // again, so that two strobes on neighbouring edges give one restart.
+    assign frame_flip = frame_go & (frame_target == writer_frame);
+    assign restart_load = frame_go ? half_edge_now : (restart_wait_load & ~half_edge_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_edge_now <= 1'b0;
+            frame_target <= 1'b0;
+            restart_wait_half <= 1'b0;
+            restart_wait_load <= 1'b0;
+        end else begin
+            half_edge_now <= half_edge_next;
+            if (frame_go) begin
+                frame_target <= ~writer_frame;
+                restart_wait_half <= ~half_edge_now & ~half_edge_next;
+                restart_wait_load <= ~half_edge_now & half_edge_next;
+            end else if (restart_wait_half && half_edge_next) begin
+                restart_wait_half <= 1'b0;
+                restart_wait_load <= 1'b1;
+            end else if (restart_load) begin
+                restart_wait_load <= 1'b0;
+            end
+        end
+    end
+
     // Copies for clk_half, loaded only on clk_core edges that are not clk_half
     // edges. In a zero-delay simulation clk_half rises a delta after clk_core and
-    // would otherwise see the value loaded on its own edge. The frame copy takes
-    // the toggle's next value, so the writer restarts before row 0 can arrive.
+    // would otherwise see the value loaded on its own edge.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             writer_run <= 1'b0;
             writer_slice <= 1'b0;
-            writer_frame <= 1'b0;
         end else if (!half_edge_next) begin
             writer_run <= control_run;
             writer_slice <= control_slice;
-            writer_frame <= frame_toggle ^ frame_go;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_frame <= 1'b0;
+        end else if (restart_load) begin
+            writer_frame <= ~writer_frame;
         end
     end
 

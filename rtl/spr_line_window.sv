@@ -4,8 +4,8 @@
 // leaves the next cycle free, so the word is written within three cycles. The writer
 // hands over at most one word per memory every four cycles, which keeps the holding
 // register free for the next word without any backpressure on pix_ready.
-// frame_go empties the window at once, while the writer restarts up to three
-// cycles later, so a word is taken only if it was made in the current frame.
+// frame_go empties the window at once, while the writer restarts a few cycles
+// later, so a word is taken only if it was made in the current frame.
 module spr_line_window (
     input  logic          clk,
     input  logic          rst_n,
@@ -13,6 +13,7 @@ module spr_line_window (
     input  logic          scan_en,
     input  logic          half_edge_next,
     input  logic          frame_go,
+    input  logic          frame_flip,
     input  logic [10:0]   release_bound,
     input  logic          word_valid,
     input  logic          word_parity,
@@ -45,12 +46,12 @@ module spr_line_window (
     logic [5:0]  ram_request;
     logic [9:0]  ram_address [6];
 
-    // Frame toggle, the same as the writer's frame bit after a reset. It has a
-    // synchronous reset because it gates the memory requests.
+    // Frame bit, flipped with the writer's frame target. It has a synchronous
+    // reset because it gates the memory requests.
     always_ff @(posedge clk) begin
         if (!memory_rst_n) begin
             frame_current <= 1'b0;
-        end else if (frame_go) begin
+        end else if (frame_flip) begin
             frame_current <= ~frame_current;
         end
     end

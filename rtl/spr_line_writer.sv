@@ -140,9 +140,9 @@ module spr_line_writer (
         beat_base <= restart ? 10'd0 : slot_base;
     end
 
-    // The writer restarts on the clk_half edge after the one that sees
-    // frame_start, the first on which the receiver can offer row 0, so a beat
-    // taken on the restart edge is beat 0 of row 0.
+    // The writer restarts on the clk_half edge after the first one at or after
+    // the edge that samples frame_start, the first on which the receiver can
+    // offer row 0, so a beat taken on the restart edge is beat 0 of row 0.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_taken <= 1'b0;

@@ -1,8 +1,8 @@
 // Packer from the filter's subpixels to 40-bit output beats on clk_quarter.
 // Four subpixels make a beat, which waits in a four-beat FIFO and then in a
 // staging register until the next clk_quarter edge takes it. The first beat of
-// a line may enter staging from the nineteenth edge after e0, so it leaves on the
-// first clk_quarter edge at or after e0 + 20. Staging changes only on edges that
+// a line may enter staging from the seventeenth edge after e0, so it leaves on the
+// first clk_quarter edge at or after e0 + 18. Staging changes only on edges that
 // are not clk_quarter edges, and the output holds zeros on edges without a
 // beat.
 module spr_packer (
@@ -23,7 +23,7 @@ module spr_packer (
     output logic        out_line
 );
 
-    localparam logic [4:0] FIRST_BEAT_WAIT = 5'd17;
+    localparam logic [4:0] FIRST_BEAT_WAIT = 5'd15;
 
     logic        clear;
     logic [29:0] assembly;

@@ -2,6 +2,8 @@
 // A ring command is taken when the synchronized request is seen high in the
 // idle state, then performed, and the acknowledge stays high until the request
 // falls, so a command whose requester was reset still finishes its handshake.
+// Each finished command also flips command_done and holds its address, which
+// the ring node records even when the acknowledge came during a ring reset.
 // Memory accesses go to the datapath only while CONTROL.run is 0.
 module spr_registers #(
     parameter int V_TAPS = 4
@@ -15,6 +17,8 @@ module spr_registers #(
     input  logic [15:0] command_address,
     input  logic [63:0] command_data,
     output logic        command_acknowledge,
+    output logic        command_done,
+    output logic [15:0] finished_address,
     output logic [63:0] response_data,
     output logic        control_run,
     output logic        control_slice,
@@ -56,6 +60,7 @@ module spr_registers #(
     logic        is_memory;
     logic        refused;
     logic        memory_go;
+    logic        finishing;
     logic        register_write;
     logic [4:0]  status;
     logic [4:0]  status_events;
@@ -102,6 +107,7 @@ module spr_registers #(
     assign refused = (state == DECODE) & is_memory & control_run;
     assign memory_go = (state == DECODE) & is_memory & ~control_run;
     assign register_write = (state == DECODE) & taken_write;
+    assign finishing = ((state == DECODE) & ~memory_go) | ((state == MEMORY) & memory_done);
 
     assign memory_select = taken_address[13:12] - 2'd1;
     assign memory_address = taken_address[9:0];
@@ -139,6 +145,21 @@ module spr_registers #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Completion
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_done <= 1'b0;
+        end else if (finishing) begin
+            command_done <= ~command_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (finishing) begin
+            finished_address <= taken_address;
         end
     end
 
@@ -210,7 +231,7 @@ module spr_registers #(
         endcase
     end
 
-    assign result_load = ~taken_write & (((state == DECODE) & ~memory_go) | ((state == MEMORY) & memory_done));
+    assign result_load = ~taken_write & finishing;
     assign result_value = (state == MEMORY) ? memory_read_data & memory_mask : register_value;
 
     spr_clock_gate u_result_gate (

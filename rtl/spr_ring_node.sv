@@ -3,6 +3,8 @@
 // after the header, since address and data bytes may have bit 7 clear. A WRITE
 // or READ for this node is held and handed to clk_core with a four-phase request
 // and acknowledge, and COLLECT leaves as a RESPONSE carrying the node's status.
+// The result of a finished command is recorded when the core's completion
+// toggle changes, but never while a RESPONSE body is going out.
 module spr_ring_node (
     input  logic        clk,
     input  logic        rst_n,
@@ -15,6 +17,8 @@ module spr_ring_node (
     output logic [15:0] command_address,
     output logic [63:0] command_data,
     input  logic        command_acknowledge,
+    input  logic        command_done,
+    input  logic [15:0] finished_address,
     input  logic [63:0] response_data
 );
 
@@ -38,7 +42,9 @@ module spr_ring_node (
     logic        busy;
     logic        core_running;
     logic        acknowledge_synchronized;
-    logic        acknowledge_seen;
+    logic        done_synchronized;
+    logic        done_seen;
+    logic        sending_response;
     logic        finished;
     logic [3:0]  status;
     logic [7:0]  response_byte;
@@ -56,6 +62,15 @@ module spr_ring_node (
         .data_out(acknowledge_synchronized)
     );
 
+    // The completion toggle's synchronizer and its copy are never reset, so
+    // that a command finished during a ring reset is still recorded.
+    spr_synchronizer u_done_sync (
+        .clk(clk),
+        .rst_n(1'b1),
+        .data_in(command_done),
+        .data_out(done_synchronized)
+    );
+
     spr_synchronizer u_core_state_sync (
         .clk(clk),
         .rst_n(rst_n),
@@ -64,7 +79,8 @@ module spr_ring_node (
     );
 
     assign busy = command_request | acknowledge_synchronized;
-    assign finished = acknowledge_synchronized & ~acknowledge_seen;
+    assign sending_response = body_collect & (body_count != 4'd0);
+    assign finished = (done_synchronized ^ done_seen) & ~sending_response;
     assign status = {busy, dropped, ~core_running, 1'b0};
 
     // Packet decode
@@ -147,9 +163,7 @@ module spr_ring_node (
         if (!rst_n) begin
             command_request <= 1'b0;
             dropped <= 1'b0;
-            acknowledge_seen <= 1'b0;
         end else begin
-            acknowledge_seen <= acknowledge_synchronized;
             if (acknowledge_synchronized) begin
                 command_request <= 1'b0;
             end else if (capturing && last_byte && core_running) begin
@@ -162,6 +176,12 @@ module spr_ring_node (
             end else if (capturing && last_byte && (acknowledge_synchronized || !core_running)) begin
                 dropped <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!sending_response) begin
+            done_seen <= done_synchronized;
         end
     end
 
@@ -193,10 +213,8 @@ module spr_ring_node (
     );
 
     always_ff @(posedge result_clock) begin
-        last_address <= command_address;
-        if (!command_write) begin
-            read_result <= response_data;
-        end
+        last_address <= finished_address;
+        read_result <= response_data;
     end
 
 endmodule

@@ -45,6 +45,7 @@ module spr_slice #(
     logic         run;
     logic         slice;
     logic         frame_go;
+    logic         frame_flip;
     logic         line_go;
     logic [9:0]   line_number;
     logic         line_abort;
@@ -84,6 +85,8 @@ module spr_slice #(
     logic [15:0]  command_address;
     logic [63:0]  command_data;
     logic         command_acknowledge;
+    logic         command_done;
+    logic [15:0]  finished_address;
     logic [63:0]  response_data;
     logic         control_run;
     logic         control_slice;
@@ -165,6 +168,7 @@ module spr_slice #(
         .run(run),
         .slice(slice),
         .frame_go(frame_go),
+        .frame_flip(frame_flip),
         .line_go(line_go),
         .line_number(line_number),
         .line_abort(line_abort),
@@ -205,6 +209,7 @@ module spr_slice #(
         .scan_en(scan_en),
         .half_edge_next(half_edge_next),
         .frame_go(frame_go),
+        .frame_flip(frame_flip),
         .release_bound(release_bound),
         .word_valid(word_valid),
         .word_parity(word_parity),
@@ -252,6 +257,8 @@ module spr_slice #(
         .command_address(command_address),
         .command_data(command_data),
         .command_acknowledge(command_acknowledge),
+        .command_done(command_done),
+        .finished_address(finished_address),
         .response_data(response_data)
     );
 
@@ -267,6 +274,8 @@ module spr_slice #(
         .command_address(command_address),
         .command_data(command_data),
         .command_acknowledge(command_acknowledge),
+        .command_done(command_done),
+        .finished_address(finished_address),
         .response_data(response_data),
         .control_run(control_run),
         .control_slice(control_slice),

@@ -113,6 +113,12 @@ max = 1100
 figure = "bench_first_beat_cycles"
 max = 24
 
+# Requirements 6 and 8: the bound holds on every line, a div_sync stretch
+# included, so the worst first beat over every bench run that prints it
+[[goal]]
+figure = "bench_max_first_beat_cycles"
+max = 24
+
 # Outline fixed at RTL freeze: 53% starting utilization, 5:1 strip (die 5352.745 x 1086.55 um)
 [[goal]]
 figure = "die_area_um2"

@@ -77,15 +77,15 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.command_request", "u_registers.command_acknowledge", "u_clock.u_core_reset.rst_n_out"]
+from = ["u_ring.command_request", "u_registers.command_acknowledge", "u_registers.command_done", "u_clock.u_core_reset.rst_n_out"]
 modes = ["func"]
-reason = "four-phase request and acknowledge between clk_ring and clk_core, and the core's reset state seen by the ring node, each through a two-flop synchronizer"
+reason = "four-phase request and acknowledge between clk_ring and clk_core, the core's completion toggle, and the core's reset state seen by the ring node, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.command_write", "u_ring.command_address", "u_ring.command_data", "u_registers.response_data"]
+from = ["u_ring.command_write", "u_ring.command_address", "u_ring.command_data", "u_registers.response_data", "u_registers.finished_address"]
 modes = ["func"]
-reason = "the held command is taken on the synchronized request and the read result on the synchronized acknowledge, and neither changes while its handshake is open"
+reason = "the held command is taken on the synchronized request and does not change while its handshake is open, and the read result and finished address are recorded on a change of the synchronized completion toggle and do not change again before the next command's handshake"
 
 [[crossing]]
 scheme = "other"
