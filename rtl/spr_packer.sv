@@ -1,10 +1,12 @@
 // Packer from the filter's subpixels to 40-bit output beats on clk_quarter.
 // Four subpixels make a beat, which waits in a four-beat FIFO and then in a
-// staging register until the next clk_quarter edge takes it. The first beat of
-// a line may enter staging from the seventeenth edge after e0, so it leaves on the
-// first clk_quarter edge at or after e0 + 18. Staging changes only on edges that
-// are not clk_quarter edges, and the output holds zeros on edges without a
-// beat.
+// staging register until the next clk_quarter edge takes it. A beat that
+// completes while the FIFO is empty skips it, into staging or, on a clk_quarter
+// edge, straight into the output register. The first beat of a line may enter
+// staging from the seventeenth edge after e0 and the output from the eighteenth,
+// so it leaves on the first clk_quarter edge at or after e0 + 18. Staging changes
+// only on edges that are not clk_quarter edges, and the output holds zeros on
+// edges without a beat.
 module spr_packer (
     input  logic        clk,
     input  logic        rst_n,
@@ -30,6 +32,13 @@ module spr_packer (
     logic [1:0]  assembly_count;
     logic        first_pending;
     logic        complete;
+    logic        beat_done;
+    logic [40:0] beat_now;
+    logic        fifo_empty;
+    logic        bypass;
+    logic        direct;
+    logic        send_open;
+    logic        staging_pending;
     logic        push;
     logic        pop;
     logic [40:0] fifo_entry [4];
@@ -50,7 +59,8 @@ module spr_packer (
 
     // Beat assembly, subpixel 4b + i in bits 10i + 9 : 10i
     assign complete = subpixel_valid & line_active & (assembly_count == 2'd3);
-    assign push = complete & ~clear;
+    assign beat_done = complete & ~clear;
+    assign beat_now = {first_pending, subpixel_value, assembly};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -61,7 +71,7 @@ module spr_packer (
             first_pending <= 1'b1;
         end else if (subpixel_valid && line_active) begin
             assembly_count <= assembly_count + 2'd1;
-            if (push) begin
+            if (beat_done) begin
                 first_pending <= 1'b0;
             end
         end
@@ -88,7 +98,7 @@ module spr_packer (
         );
 
         always_ff @(posedge entry_clock) begin
-            entry <= {first_pending, subpixel_value, assembly};
+            entry <= beat_now;
         end
 
         assign fifo_entry[index] = entry;
@@ -127,10 +137,26 @@ module spr_packer (
         end
     end
 
-    // A staged beat is sent on the clk_quarter edge that follows
-    assign send = quarter_edge_next & staging_valid & ~staging_taken & ~clear;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_open <= 1'b0;
+        end else begin
+            send_open <= sending & ~clear;
+        end
+    end
+
+    // A staged beat is sent on the clk_quarter edge that follows. A beat that
+    // completes on an edge with the FIFO empty is staged at once or, on a
+    // clk_quarter edge, sent at once, which saves the two cycles that the first
+    // beat needs to meet the latency bound after a div_sync stretch.
+    assign fifo_empty = fifo_count == 3'd0;
+    assign staging_pending = staging_valid & ~staging_taken;
     assign staging_free = ~staging_valid | staging_taken;
-    assign pop = ~quarter_edge_next & ~clear & staging_free & sending & (fifo_count != 3'd0);
+    assign send = quarter_edge_next & staging_pending & ~clear;
+    assign pop = ~quarter_edge_next & ~clear & staging_free & sending & ~fifo_empty;
+    assign bypass = ~quarter_edge_next & ~clear & staging_free & sending & fifo_empty & complete;
+    assign direct = quarter_edge_next & ~staging_pending & send_open & fifo_empty & complete;
+    assign push = beat_done & ~bypass & ~direct;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,7 +167,7 @@ module spr_packer (
             sent_count <= 8'd0;
         end else if (clear) begin
             line_active <= 1'b0;
-        end else if (send) begin
+        end else if (send || direct) begin
             sent_count <= sent_count + 8'd1;
             if (sent_count == 8'd255) begin
                 line_active <= 1'b0;
@@ -162,7 +188,7 @@ module spr_packer (
             staging_valid <= 1'b0;
             staging_taken <= 1'b0;
         end else if (staging_free) begin
-            staging_valid <= pop;
+            staging_valid <= pop | bypass;
             staging_taken <= 1'b0;
         end
     end
@@ -172,8 +198,8 @@ module spr_packer (
             staging_line <= 1'b0;
             staging_data <= 40'd0;
         end else if (!quarter_edge_next && staging_free) begin
-            staging_line <= fifo_entry[read_pointer][40];
-            staging_data <= fifo_entry[read_pointer][39:0];
+            staging_line <= fifo_empty ? beat_now[40] : fifo_entry[read_pointer][40];
+            staging_data <= fifo_empty ? beat_now[39:0] : fifo_entry[read_pointer][39:0];
         end
     end
 
@@ -184,9 +210,9 @@ module spr_packer (
             out_line <= 1'b0;
             out_data <= 40'd0;
         end else begin
-            out_valid <= staging_valid;
-            out_line <= staging_valid & staging_line;
-            out_data <= staging_valid ? staging_data : 40'd0;
+            out_valid <= staging_valid | direct;
+            out_line <= staging_valid ? staging_line : direct & beat_now[40];
+            out_data <= staging_valid ? staging_data : (direct ? beat_now[39:0] : 40'd0);
         end
     end
 

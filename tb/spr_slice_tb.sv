@@ -6,7 +6,8 @@ module spr_slice_tb;
   localparam int BEATS_PER_LINE = 256;
   localparam int BEATS_PER_ROW = 320;
   localparam int FRAME_ROWS = 1280;
-  localparam int FIRST_BEAT_DELAY = 20;
+  localparam int FIRST_BEAT_DELAY = 18;
+  localparam int FIRST_BEAT_LIMIT = 24;
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 4;
@@ -113,6 +114,7 @@ module spr_slice_tb;
   bit quarter_edge_now = 1'b0;
   int half_rise_cycle = 0;
   int quarter_rise_cycle = 0;
+  real core_edge_ns = 0.0;
   bit frame_restart = 1'b0;
   bit run_expected = 1'b0;
   event core_tick;
@@ -124,6 +126,7 @@ module spr_slice_tb;
     logic [1:0] quarter_next;
     int offset;
     cycle = cycle + 1;
+    core_edge_ns = $realtime;
 
     half_next = ~half_phase;
     quarter_next = quarter_phase + 2'd1;
@@ -283,6 +286,9 @@ module spr_slice_tb;
           ready_low_expected = 1'b1;
       end
     end
+    if (restart_pending && restart_edges == 2 && ready_sample !== 1'b1)
+      fail($sformatf("pix_ready still low on the second clk_half edge after the restart, cycle %0d",
+                     cycle));
     if (restart_pending)
       restart_edges++;
 
@@ -341,6 +347,7 @@ module spr_slice_tb;
   bit cut_allowed = 1'b0;
   int line_beats = 0;
   int lines_checked = 0;
+  int lines_repeated = 0;
   int worst_line_cycles = 0;
   int worst_first_beat = 0;
   int latency_seen [FIRST_BEAT_DELAY:FIRST_BEAT_DELAY + 3];
@@ -398,12 +405,16 @@ module spr_slice_tb;
                        line_first_edge, line_e0));
       if (report_latency)
         $display("DIV_SYNC line %0d e0 %0d first_beat %0d", line_index, line_e0, launch - line_e0);
-      if (!line_late && !line_gaps && launch == line_first_edge) begin
+      if (!line_late && !line_gaps) begin
         if (launch - line_e0 > worst_first_beat)
           worst_first_beat = launch - line_e0;
-        if (launch - line_e0 >= FIRST_BEAT_DELAY && launch - line_e0 <= FIRST_BEAT_DELAY + 3)
-          latency_seen[launch - line_e0]++;
+        if (launch - line_e0 > FIRST_BEAT_LIMIT)
+          fail($sformatf("first beat of line %0d left %0d cycles after line_start (e0 %0d), limit %0d",
+                         line_index, launch - line_e0, line_e0, FIRST_BEAT_LIMIT));
       end
+      if (!line_late && !line_gaps && launch == line_first_edge
+          && launch - line_e0 >= FIRST_BEAT_DELAY && launch - line_e0 <= FIRST_BEAT_DELAY + 3)
+        latency_seen[launch - line_e0]++;
       line_pending = 1'b0;
       line_active = 1'b1;
       skip_old = 1'b0;
@@ -442,6 +453,14 @@ module spr_slice_tb;
 
   task automatic pulse_div_sync();
     @(core_tick);
+    #1 div_sync = 1'b1;
+    @(core_tick);
+    #1 div_sync = 1'b0;
+  endtask
+
+  task automatic pulse_div_sync_at(int sampled);
+    while (cycle < sampled - 1)
+      @(core_tick);
     #1 div_sync = 1'b1;
     @(core_tick);
     #1 div_sync = 1'b0;
@@ -493,9 +512,46 @@ module spr_slice_tb;
     rx_pace_start = -1;
   endtask
 
-  task automatic wait_rows(int rows, int margin = 64);
+  // frame_start on the next `edges` edges while the receiver keeps streaming,
+  // with div_sync on the first of them if asked. Called just after a
+  // core_tick. Returns the first edge that samples frame_start.
+  task automatic start_frame_streaming(int frame, int edges, bit with_div_sync, output int first);
+    restart_frame = frame;
+    #1 frame_start = 1'b1;
+    div_sync = with_div_sync;
+    first = cycle + 1;
+    repeat (edges) begin
+      @(core_tick);
+      #1 div_sync = 1'b0;
+    end
+    frame_start = 1'b0;
+    while (frame_restart)
+      @(half_tick);
+    skip_old = line_pending || line_active;
+    line_pending = 1'b0;
+    line_active = 1'b0;
+    rx_stop_row = FRAME_ROWS;
+    rx_pace_start = -1;
+  endtask
+
+  task automatic expect_rows_and_lines(int lines, string what);
+    logic [63:0] position;
+    ring_read(ADDRESS_POSITION, position);
+    if (position != {37'h0, 11'(rows_accepted), 5'h0, 11'(lines)})
+      fail($sformatf("%s: POSITION %016h, expected %0d lines and %0d rows", what, position, lines,
+                     rows_accepted));
+  endtask
+
+  task automatic expect_no_underrun(string what);
+    logic [63:0] status;
+    ring_read(ADDRESS_STATUS, status);
+    if (status[0])
+      fail($sformatf("%s: STATUS.underrun set", what));
+  endtask
+
+  task automatic wait_rows(int rows, int margin = 64, int limit_cycles = 2000000);
     int limit;
-    limit = cycle + 2000000;
+    limit = cycle + limit_cycles;
     while (rows_accepted < rows && cycle < limit)
       @(core_tick);
     if (rows_accepted < rows)
@@ -605,6 +661,13 @@ module spr_slice_tb;
         fail($sformatf("ring_out changed from %02h to %02h between clk_ring edges", early, ring_out));
     end
   end
+
+  // The period changes late in a cycle, after the bench has sampled ring_out
+  // for it, so that the next check already runs on the new period
+  task automatic change_ring_period(real period);
+    @(ring_tick);
+    #(ring_period_ns * 0.9) ring_period_ns = period;
+  endtask
 
   task automatic ring_send(logic [2:0] op, logic [3:0] hop, logic [15:0] address,
                            logic [63:0] data, int idle_after = 1);
@@ -791,8 +854,8 @@ module spr_slice_tb;
 
   // Runs
   task automatic check_all_lines_checked();
-    if (lines_checked != line_count)
-      fail($sformatf("%0d of %0d lines checked", lines_checked, line_count));
+    if (lines_checked != line_count + lines_repeated)
+      fail($sformatf("%0d of %0d lines checked", lines_checked, line_count + lines_repeated));
   endtask
 
   task automatic run_workload();
@@ -869,9 +932,21 @@ module spr_slice_tb;
   endtask
 
   // div_sync from every offset to an aligned edge, mid-line, then between a
-  // line_start and its first beat. Every line's first-beat latency is listed.
+  // line_start and its first beat, on a frame_start, and on every edge up to
+  // e0 + 23. Every line's first-beat latency is listed.
   task automatic run_div_sync();
+    int first_edge;
+    int limit;
+    int at;
+    int line;
     report_latency = 1'b1;
+
+    // Mesh rows 2 to 4 repeat row 1, for the lines of the sweep below
+    for (int n = 0; n < first_load_count; n++)
+      if (load_words[n][79:64] >= ADDRESS_MESH + 16'd17 && load_words[n][79:64] < ADDRESS_MESH + 16'd34)
+        for (int row = 1; row < 4; row++)
+          ring_write(load_words[n][79:64] + 16'(17 * row), load_words[n][63:0]);
+
     set_control(1'b1, 1'(slice_index));
     begin_frame(0);
     for (int n = 0; n < line_count; n++) begin
@@ -894,6 +969,47 @@ module spr_slice_tb;
     end
     wait_line_done();
     expect_clean_status("STATUS after div_sync lines");
+
+    // frame_start and div_sync on one edge n after which the offset is odd.
+    // clk_half then skips n + 1, so the beat of the old frame taken on n + 2
+    // still belongs to the dropped row and row 0 begins on n + 4.
+    for (int offset = 1; offset <= 3; offset += 2) begin
+      start_frame(5);
+      limit = cycle + 20000;
+      while (!(rx_row == 2 && rx_beat >= 100) && cycle < limit)
+        @(core_tick);
+      do
+        @(core_tick);
+      while (quarter_phase != 2'(offset - 1));
+      start_frame_streaming(0, 1, 1'b1, first_edge);
+      $display("FRAME_START with div_sync on edge %0d, offset %0d after it", first_edge, offset);
+      run_lines(0, 4, 1100, 1'b0, first_edge + 7902);
+      lines_repeated += 4;
+      expect_no_underrun("after frame_start with div_sync");
+    end
+
+    // One div_sync on each edge from e0 to e0 + 23 of a line, from each
+    // clk_quarter phase of e0, never two pulses within 1100 cycles
+    line = 4;
+    for (int phase = 0; phase < 4; phase++)
+      for (int delay = 0; delay < 24; delay++) begin
+        at = line_e0 + 1100;
+        if (at < sync_edge + 1100 - delay)
+          at = sync_edge + 1100 - delay;
+        while ((at - sync_edge) % 4 != phase)
+          at++;
+        $display("DIV_SYNC line %0d phase %0d pulse at e0 + %0d", line, phase, delay);
+        fork
+          start_line(line, line < line_count ? LINE_CHECKED : LINE_UNCHECKED, 1'b0, 1'b0, at);
+          pulse_div_sync_at(at + delay);
+        join
+        if (line < line_count)
+          lines_repeated++;
+        line++;
+      end
+    wait_line_done();
+    $display("FIGURE first_beat_cycles %0d", worst_first_beat);
+    expect_clean_status("STATUS after the div_sync sweep");
     check_all_lines_checked();
   endtask
 
@@ -901,6 +1017,8 @@ module spr_slice_tb;
     int base;
     int needed;
     logic [63:0] status;
+    int first_edge;
+    int limit;
     set_control(1'b1, 1'(slice_index));
     begin_frame(0);
 
@@ -939,6 +1057,38 @@ module spr_slice_tb;
     ring_read(ADDRESS_STATUS, status);
     if (status[0])
       fail("STATUS.underrun set on the first lines of a frame");
+
+    // frame_start on edges e and e + 1, where only e + 1 is a clk_half edge,
+    // first with the receiver held at row 20, then with it in the middle of
+    // row 3. The later frame_start governs, so the receiver restarts on e + 1
+    // and row 0 begins on e + 3. The rows before are of another frame, so a
+    // row kept across the restart shows in the values.
+    for (int streaming = 0; streaming < 2; streaming++) begin
+      start_frame(2);
+      limit = cycle + 20000;
+      if (streaming) begin
+        do begin
+          @(half_tick);
+          #2;
+        end while (!(pix_valid && rx_row == 3 && rx_beat == 184) && cycle < limit);
+      end else begin
+        wait_rows(20, 200, 20000);
+        @(half_tick);
+        #2;
+        if (!(pix_valid && pix_ready === 1'b0 && rx_row == 20 && rx_beat == 0))
+          fail($sformatf("receiver not held at row 20 (row %0d beat %0d, pix_ready %b)", rx_row,
+                         rx_beat, pix_ready));
+      end
+      start_frame_streaming(1, 2, 1'b0, first_edge);
+      $display("FRAME_START twice on edges %0d and %0d, receiver %s", first_edge, first_edge + 1,
+               streaming ? "at row 3 beat 184" : "held at row 20");
+      run_lines(8, 4, 1100, 1'b0, first_edge + 7901);
+      lines_repeated += 4;
+      rx_stop_row = 20;
+      wait_rows(20, 200, 20000);
+      expect_rows_and_lines(4, "after two frame_starts");
+      expect_no_underrun("after two frame_starts");
+    end
     check_all_lines_checked();
   endtask
 
@@ -1076,6 +1226,49 @@ module spr_slice_tb;
       expect_register(ADDRESS_CONTROL, 64'h2, "CONTROL after ring_rst_n");
       expect_clean_status("STATUS after ring_rst_n");
     end
+
+    // A WRITE behind a READ of another word, cut by ring_rst_n around its
+    // handshake, with the ring at 50 ns
+    change_ring_period(50.0);
+    for (int k = 9; k <= 16; k++) begin
+      address = ADDRESS_MESH + 16'd700;
+      second_address = ADDRESS_MESH + 16'd701;
+      old_value = {32'h6B6B_0000 + 32'(k), 32'h1E1E_E1E1};
+      new_value = {32'h9494_0000 + 32'(k), 32'hE1E1_1E1E};
+      ring_write(address, old_value);
+      ring_read(second_address, value);
+      ring_collect(response, dropped);
+      reported = {response.bytes[1], response.bytes[2]};
+      if (reported != second_address)
+        fail($sformatf("COLLECT names %04h after a READ of %04h", reported, second_address));
+
+      ring_sent_cycle.delete();
+      ring_send(OP_WRITE, 4'd0, address, new_value, 0);
+      while (ring_sent_cycle.size() == 0)
+        @(ring_tick);
+      start = ring_sent_cycle[0];
+      while (ring_cycle < start + k)
+        @(ring_tick);
+      #(ring_period_ns / 4.0) ring_rst_n = 1'b0;
+      ring_queue.delete();
+      repeat (RING_RESET_CYCLES) @(ring_tick);
+      #(ring_period_ns / 4.0) ring_rst_n = 1'b1;
+      ring_received.delete();
+
+      repeat (3) @(ring_tick);
+      ring_collect(response, dropped);
+      reported = {response.bytes[1], response.bytes[2]};
+      ring_read(address, value);
+      $display("RING_RESET at c + %0d: word %016h, COLLECT names %04h", k, value, reported);
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("ring_rst_n at c + %0d: word %016h is neither value", k, value));
+      else if (k <= 10 && value !== old_value)
+        fail($sformatf("ring_rst_n at c + %0d: WRITE performed from a cut packet", k));
+      else if (reported != (value === new_value ? address : second_address))
+        fail($sformatf("ring_rst_n at c + %0d: WRITE %s, yet COLLECT names %04h as last finished",
+                       k, value === new_value ? "performed" : "lost", reported));
+    end
+    change_ring_period(20.0);
 
     // Normal operation afterwards
     set_control(1'b1, 1'(slice_index));
@@ -1259,6 +1452,7 @@ module spr_slice_tb;
   endtask
 
   task automatic run_ring();
+    real ring_periods [2] = '{20.0, 50.0};
     ring_packet_t packet;
     ring_packet_t response;
     bit dropped;
@@ -1350,6 +1544,46 @@ module spr_slice_tb;
     if (dropped || {response.bytes[9], response.bytes[10]} != 16'hAAAA
         || {response.bytes[1], response.bytes[2]} != 16'h1010)
       fail("READ behind a WRITE did not return the written word");
+
+    // A READ that finishes while the RESPONSE to the COLLECT behind it goes
+    // out. Address and read data must both be of the READ before, or both of
+    // this one, and an idle status names this one.
+    ring_write(16'h2043, 64'h0000_EDE3_6FD9_9D75);
+    foreach (ring_periods[p]) begin
+      change_ring_period(ring_periods[p]);
+      for (int trial = 0; trial < 16; trial++) begin
+        logic [63:0] data;
+        logic [15:0] address;
+        real phase;
+        ring_write(16'h1187, 64'h8D72_FDC6_38B0_0030);
+        expect_register(16'h1187, 64'h8D72_FDC6_38B0_0030, "mesh word before the mixed COLLECT");
+        @(ring_tick);
+        phase = $realtime - core_edge_ns;
+        ring_send(OP_READ, 4'd0, 16'h2043, 64'h0, trial / 2);
+        ring_send(OP_COLLECT, 4'd0, 16'h0, 64'h0);
+        ring_wait_packet(response);
+        address = {response.bytes[1], response.bytes[2]};
+        for (int n = 0; n < 8; n++)
+          data[8 * (7 - n) +: 8] = response.bytes[3 + n];
+        $display("COLLECT %0d idle bytes behind a READ, ring %.0f ns, phase %.2f ns: status %01h address %04h data %016h",
+                 trial / 2, ring_period_ns, phase, response.bytes[0][3:0], address, data);
+        if (!(address == 16'h1187 && data == 64'h8D72_FDC6_38B0_0030)
+            && !(address == 16'h2043 && data == 64'h0000_EDE3_6FD9_9D75))
+          fail($sformatf("COLLECT %0d idle bytes behind a READ mixes two commands: address %04h data %016h",
+                         trial / 2, address, data));
+        else if (!response.bytes[0][3] && address != 16'h2043)
+          fail($sformatf("COLLECT %0d idle bytes behind a READ: idle, yet address %04h",
+                         trial / 2, address));
+        ring_collect(response, dropped);
+        address = {response.bytes[1], response.bytes[2]};
+        for (int n = 0; n < 8; n++)
+          data[8 * (7 - n) +: 8] = response.bytes[3 + n];
+        if (dropped || address != 16'h2043 || data != 64'h0000_EDE3_6FD9_9D75)
+          fail($sformatf("COLLECT after the READ: address %04h data %016h%s", address, data,
+                         dropped ? ", dropped" : ""));
+      end
+    end
+    change_ring_period(20.0);
   endtask
 
   // Rows arrive just in time. Each row from 12 on is offered so that it is
