@@ -79,8 +79,8 @@ section.
    * - With the first beat at 14 cycles the last of 256 beats leaves at
        ``14 + 4 (255 + g)``, so only 15 gap beats fit, not 19.
      - medium
-     - With ``D = 20`` the first beat leaves 20 to 23 cycles after
-       ``line_start``, so at most 13 gap beats fit with a divider stretch, and
+     - With ``D = 18`` the first beat leaves 18 to 21 cycles after
+       ``line_start``, so at most 14 gap beats fit with a divider stretch, and
        a supported mesh must give none (specification, Output line timing).
      - ``workload``: the steepest supported mesh, ``line_cycles`` of at most
        1100 and no gap

@@ -142,6 +142,10 @@ block run their own dividers, realigned by the same ``div_sync`` pulse, so the
 phase at the boundary is the chip's. Every port is driven by and loads as a
 ``sg13g2_buf_2`` with 15 fF.
 
+``line_start`` and ``frame_start`` are taken on every edge that samples them
+high. Of ``frame_start`` pulses on neighbouring edges, the later one governs
+the writer's restart.
+
 Divider sync
 ~~~~~~~~~~~~
 
@@ -191,9 +195,9 @@ idle. A packet is eleven consecutive bytes:
    * - 3 to 10
      - data, bits 63:56 first
 
-A node forwards every byte two clk_ring cycles after it arrives. A packet
-with ``hop`` not 0 and ``op`` not RESPONSE is forwarded with ``hop`` reduced by
-one. A packet with ``hop = 0`` is for this node:
+The byte on ``ring_in`` in one clk_ring cycle is on ``ring_out`` two cycles
+later. A packet with ``hop`` not 0 and ``op`` not RESPONSE is forwarded with
+``hop`` reduced by one. A packet with ``hop = 0`` is for this node:
 
 .. list-table:: Operations
    :header-rows: 1
@@ -222,11 +226,17 @@ one. A packet with ``hop = 0`` is for this node:
 
 The status in a RESPONSE is bit 3 busy (a command is in progress), bit 2
 dropped (a WRITE or READ was dropped since the last COLLECT), bit 1 core in
-reset, bit 0 always 0. COLLECT clears the dropped flag. A WRITE or READ that
-reaches the node while it is busy, or while the core is in reset as seen
-through the node's synchronizer, is dropped. Bytes 1 to 10 are taken by their
-position after the header, whatever their bit 7, so only ``ring_rst_n`` can
-cut a packet short.
+reset, bit 0 always 0. COLLECT clears the dropped flag. A WRITE or READ is
+dropped when the node is busy at its header byte, or sees the core in reset at
+its last byte. Bytes 1 to 10 are taken by their position after the header,
+whatever their bit 7, so only ``ring_rst_n`` can cut a packet short.
+
+When the core finishes a command, the node records the command's address as
+the last finished address and loads its read data register with the data of
+the last READ. It records a completion even while ``ring_rst_n`` holds it in
+reset. It never records while a RESPONSE body is going out, so the address and
+read data of one RESPONSE are both from before or both from after a
+completion. The status in the header is taken when the header is sent.
 
 Registers and memories share one 16-bit address space, all 64 bits wide:
 
@@ -248,7 +258,8 @@ Registers and memories share one 16-bit address space, all 64 bits wide:
      - read, any write clears
    * - 0x0003
      - ``POSITION``: bits 10:0 lines started, bits 26:16 rows written, in the
-       current frame
+       current frame. While ``run`` is 0 it keeps the counts of the frame that
+       ended.
      - read
    * - 0x1000 + a
      - mesh word ``a``, 0 to 1023
@@ -267,7 +278,8 @@ unchanged, a read returns 0, and ``STATUS.refused`` is set.
 While ``run`` is 0 the video path is idle, exactly as after ``rst_n``:
 ``pix_ready`` and ``out_valid`` are 0 and strobes are ignored. Clearing ``run``
 during a frame ends it at once. After ``run`` is set, the slice waits for
-``frame_start``.
+``frame_start``. A write of ``run = 1`` with the same slice while ``run`` is 1
+changes nothing.
 
 Requests that meet
 ------------------
@@ -293,13 +305,20 @@ Requests that meet
      - dropped and reported as dropped
    * - ring packet cut by ``ring_rst_n``
      - the packet is lost. A command already requested completes in the core.
+       When the core completes it during the reset, the next COLLECT reports
+       it as finished.
+   * - COLLECT against the completion of a command
+     - the RESPONSE's address and read data are both of the command finished
+       before, or both of this one. Its status is taken when the header is
+       sent, so busy can still be set beside this command's address.
    * - ``line_start`` while a line still has beats to send
      - the running line ends, ``STATUS.overrun`` is set, and the new line
        starts. When the next clk_core edge is a clk_quarter edge, one more
        beat of the cut line leaves on it.
    * - ``frame_start`` while a line runs or a row arrives
-     - the line ends as above and the partial row is dropped. The new frame
-       starts with row 0 and line 0.
+     - a running line ends as above, with ``STATUS.overrun`` set, and a
+       partial row is dropped. The new frame starts with row 0 and line 0,
+       from every divider phase and also with ``div_sync`` on the same edge.
    * - ``frame_start`` after a row's last beat, while the slice still writes
        that row's edge-fill words
      - the cut row's remaining words are dropped and it does not count as
@@ -322,3 +341,6 @@ Requests that meet
      - the write wins and the count is 0
    * - two ring commands
      - performed in the order in which their packets arrived
+   * - a strobe against the WRITE that sets or clears ``run``
+     - taken or ignored, the order is free. Once a COLLECT shows the node not
+       busy, the new ``run`` holds.

@@ -205,7 +205,8 @@ then clamped to the rows that the window guarantees for line ``v``:
 A tap row changed by this second clamp sets ``STATUS.row_clamp``, and every
 subpixel with at least one such row adds one to ``CLAMP_COUNT``. The reach is
 therefore about seven rows each way around the nominal row, chromatic offsets
-included.
+included. Clamps are counted when the filter takes the subpixel, so a line
+fetched ahead that never starts sets no bit and adds no count.
 
 Filter arithmetic
 -----------------
@@ -220,13 +221,16 @@ tap column ``c``:
 .. code-block:: text
 
    A[c] = sum over t of V[phy][t] * p[t][c]        exact, signed
-   E[c] = (A[c] + 32) >> 6                          16-bit signed
+   E[c] = (A[c] + 32) >> 6                          signed, 16 bits, 17 at V_TAPS = 5
    B    = sum over c of H[phx][c] * E[c]            exact, signed
    out  = clamp((B + 2048) >> 12, 0, 1023)
 
 With unity coefficients a pixel of 255 gives 1020, so the output scale is four
-times the input. No intermediate value saturates: ``|A| < 2^22`` and
-``|E| < 2^15`` for every coefficient word.
+times the input. No intermediate value saturates. The largest magnitudes come
+from pixels of 255 under vertical coefficients of -2048, which give
+``|A|`` up to 522,240 per tap (2,611,200 at five taps, below 2^22) and ``|E|``
+up to 8,160 per tap. That is 24,480 at three taps and 32,640 at four, which fit
+16 bits, and 40,800 at five, which needs 17.
 
 Line window
 -----------
@@ -265,9 +269,9 @@ Input schedule
 
 The writer is 640 clk_core cycles a row. The receiver must deliver rows 0 to
 11 between ``frame_start`` and the first ``line_start`` of the frame, which
-takes at least 7,680 cycles plus the restart delay of the writer (at most
-four clk_half cycles after ``frame_start``). It must then deliver at least five rows
-in every four line periods. A receiver that spreads 1280 rows evenly over a
+takes at least 7,680 cycles from the edge on which ``pix_ready`` is high again
+(see the line writer). It must then deliver at least five rows in every four
+line periods. A receiver that spreads 1280 rows evenly over a
 90 Hz frame (one row every 937.5 cycles) falls behind by 0.077 rows a line and
 underruns at about line 28, which is why the schedule is written down here and
 in the integration notes.
@@ -292,20 +296,29 @@ with the row's pixel 0 repeated, and slice 1 writes words 84 to 87 with pixel
   until it is;
 - for a beat while the write queue of that row's parity is full.
 
+With ``run`` at 1, ``pix_ready`` is high again after ``frame_start`` at the
+latest on the second clk_half edge after the first one at or after the edge
+that samples ``frame_start``.
+
 The first beat accepted after ``frame_start`` is always pixel 0 to 3 of row 0.
 A ``frame_start`` in the middle of a row drops the partial row. Beats taken on
 clk_half edges up to and including the first one at or after the edge that
 samples ``frame_start`` belong to the dropped row, and the beat taken on the
 next clk_half edge is pixel 0 to 3 of row 0. A receiver that restarts on the
-first clk_half edge at or after ``frame_start`` therefore loses nothing. The edge-fill words are
-written after the row's last kept beat, while the receiver sends the other
-slice's columns, and a row counts as written after its last fill word.
-On slice 1 these words follow the row's last beat by up to ten clk_half cycles,
-so a ``frame_start`` may meet them in flight. Every word carries the frame it
-was made in, and the window takes only words of the current frame. The words
-of the cut row are then dropped, the cut row is never counted, and row 0 of the
-new frame is counted only when its own last fill word is written. This holds
-for a ``frame_start`` on any clk_core edge after a row's last beat.
+first clk_half edge at or after ``frame_start`` therefore loses nothing. This
+holds from every divider phase, also when ``div_sync`` is sampled on the same
+edge as ``frame_start``. Of ``frame_start`` pulses on neighbouring edges, the
+later one governs the restart.
+
+The edge-fill words are written after the row's last kept beat, while the
+receiver sends the other slice's columns, and a row counts as written after its
+last fill word. On slice 1 these words follow the row's last beat by up to ten
+clk_half cycles, so a ``frame_start`` may meet them in flight. Every word
+carries the frame it was made in, and the window takes only words of the
+current frame. The words of the cut row are then dropped, the cut row is never
+counted, and row 0 of the new frame is counted only when its own last fill word
+is written. This holds for a ``frame_start`` on any clk_core edge after a row's
+last beat.
 
 Output line timing
 ------------------
@@ -317,8 +330,10 @@ the next ``frame_start``.
 
 The line's 256 beats are sent in order, one on each clk_quarter rising edge.
 The first leaves on the first clk_quarter rising edge at or after
-``e0 + D`` with ``D = 20`` clk_core cycles, which is 20 to 23 cycles when the
-dividers are not being realigned. It carries ``out_line = 1``. When a subpixel
+``e0 + D`` with ``D = 18`` clk_core cycles, which is 18 to 21 cycles when the
+dividers are not being realigned. A ``div_sync`` can stretch clk_quarter by up
+to three cycles just before that edge, so the first beat leaves at most 24
+cycles after ``e0`` on every line. It carries ``out_line = 1``. When a subpixel
 is not ready in time, the filter is held for a cycle, and a later clk_quarter
 edge sends a beat with ``out_valid = 0``. While ``out_valid`` is 0, ``out_data``
 and ``out_line`` are 0.
@@ -327,23 +342,35 @@ Beat ``b`` holds subpixels ``4b`` to ``4b+3`` in ``out_data[9:0]`` up to
 ``out_data[39:30]``. The last beat of the line leaves at ``e0 + L + 1020 + G``,
 where ``L`` is the first-beat latency and ``G`` the cycles lost to gaps and to
 divider stretches. It must leave no later than ``e0 + 1100``, where the next
-``line_start`` can be sampled. With ``L = 23`` and one three-cycle stretch,
-gaps may take at most 54 cycles, which is 13 beats.
+``line_start`` can be sampled. With ``L = 21`` and one three-cycle stretch,
+gaps may take at most 1100 - 1020 - 21 - 3 = 56 cycles, which is 14 beats.
 
-The fetch lanes are sized so that a supported mesh gives no gap. A mesh is
-supported when, for every color and every pair of neighbouring nodes, the
-horizontal offsets differ by at most 1024 and the vertical offsets by at most
-512 (1/256 pixel), and every vertical offset lies within plus or minus 1536.
-The position generator and the fetch lanes finish the setup of line ``v + 1``
-within the 76 cycles between the last subpixel of line ``v`` and the next
-``line_start``, including the held cycles of line ``v``.
+At ``V_TAPS = 3`` the fetch lanes are sized so that a supported mesh gives no
+gap. A mesh is supported when, for every color and every pair of neighbouring
+nodes, the horizontal offsets differ by at most 1024 and the vertical offsets
+by at most 512 (1/256 pixel), and every vertical offset lies within plus or
+minus 1536. At ``V_TAPS = 5`` a supported mesh can leave gap beats, and the
+line still ends by ``e0 + 1100``. The position generator and the fetch lanes
+finish the setup of line ``v + 1`` within the 76 cycles between the last
+subpixel of line ``v`` and the next ``line_start``, including the held cycles
+of line ``v``.
 
 A ``line_start`` that arrives while the previous line still has beats to send
 ends that line and sets ``STATUS.overrun``. The unsent beats are lost, apart
-from one that may still leave on the first clk_quarter edge after it.
-The new line is sent complete and with its specified values, but its first
-beat may be up to 64 cycles late. From the line after it the timing is again
-as above. A ``frame_start`` during a line ends it the same way.
+from one that leaves on the next clk_core edge when that edge is a clk_quarter
+edge. A ``frame_start`` during a line ends it the same way and sets
+``STATUS.overrun``.
+
+The new line is sent complete and with its specified values. When the filter
+had not yet taken every subpixel of the cut line, the new one starts afresh.
+The position generator loads two mesh columns before subpixel 0 reaches the
+lanes at ``e0 + 34``. With empty row caches the green lane then makes up to six
+reads in turn for subpixels 1 and 3, and a writer word that waits for the same
+memory costs it up to two more cycles, so subpixel 3 reaches the packer by
+``e0 + 63``. For a supported mesh the first beat therefore leaves at most 48
+cycles (52 at ``V_TAPS = 5``) after the first clk_quarter edge at or after
+``e0 + D``. It may hold gap beats, and its last beat still leaves by
+``e0 + 1100``. From the line after it the timing is again as above.
 
 Clocks
 ------
@@ -601,7 +628,10 @@ on.
 clk_ring is asynchronous to the others. The ring node hands each command to
 clk_core with a four-phase request and acknowledge through two-flop
 synchronizers, and the held command, address and data are the qualified
-crossing.
+crossing. On every finished command the core flips a completion toggle
+(``command_done``) and holds the command's address (``finished_address``) and,
+for a read, its data. The toggle reaches the node through a two-flop
+synchronizer, and the address and data are qualified by its change.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -635,8 +665,9 @@ Resets
      - clk_ring
      - 4 clk_ring cycles
      - clears the ring node's packet state, its request and its dropped flag.
-       ``ring_out`` sends idle bytes. The held command, address, data and
-       read data are not reset.
+       ``ring_out`` sends idle bytes. The held command, address and data, the
+       last finished address, the read data, and the synchronizer and copy of
+       the core's completion toggle are not reset.
 
 Both are active low and released through a two-flop synchronizer in each
 domain. Each domain leaves reset on its own, up to three of its own clock
@@ -692,7 +723,10 @@ A reset of one domain alone:
   has already taken completes in the core, which then waits for the request to
   fall before it lowers the acknowledge. The node issues no new request until
   it sees the acknowledge low. Because the held command, address and data are
-  never reset, the core never performs a command that was not sent.
+  never reset, the core never performs a command that was not sent. The node
+  keeps following the core's completion toggle during the reset, so a command
+  that the core finishes then is recorded, and the next COLLECT reports it as
+  the last finished command.
 
 Both minimum lengths cover the synchronizers, the handshake and the deepest
 pipeline. For ``rst_n``, 24 clk_core cycles are six clk_quarter periods, which
@@ -842,8 +876,10 @@ The packer has room for every subpixel, so there is no backpressure.
 
 The first beat of a line passes the pipeline below, for a line without held
 cycles. Each step is given by the latest clk_core edge that registers it. The
-packer starts to empty its FIFO in the cycle after ``e0 + 18``, so subpixel 3
-must arrive by then, and the path has no spare cycle at ``D = 20``.
+packer may send from ``e0 + 17`` on, but subpixel 3 completes the first beat
+only at ``e0 + 18``, so this path sets ``D = 18`` and has no spare cycle. A
+beat that completes while the FIFO is empty skips it, into staging, or into the
+output register when the edge is a clk_quarter edge.
 
 .. list-table:: First-beat latency
    :header-rows: 1
@@ -864,15 +900,13 @@ must arrive by then, and the path has no spare cycle at ``D = 20``.
    * - subpixel 0 into the beat assembly
      - packer
      - ``e0 + 15``
-   * - subpixel 3, beat into the FIFO
+   * - subpixel 3, beat into staging, or onto ``out_data`` on a clk_quarter
+       edge
      - packer
      - ``e0 + 18``
-   * - beat into staging
-     - packer
-     - ``e0 + 19``, or ``e0 + 20`` when ``e0 + 19`` is a clk_quarter edge
    * - first beat on ``out_data``
      - packer
-     - first clk_quarter edge at or after ``e0 + 20``
+     - first clk_quarter edge at or after ``e0 + 18``
 
 Registers to the datapath memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -385,8 +385,8 @@ module spr_slice_tb;
         if (!line_gaps && !line_late)
           fail($sformatf("first beat of line missing at cycle %0d (line_start at %0d)",
                          line_first_edge, line_e0));
-        else if (line_late && !line_gaps && launch > line_first_edge + 64)
-          fail($sformatf("first beat of a line after overrun later than 64 cycles (%0d)",
+        else if (line_late && !line_gaps && launch > line_first_edge + 48)
+          fail($sformatf("first beat of a line after overrun later than 48 cycles (%0d)",
                          launch - line_first_edge));
       end
       return;

@@ -30,9 +30,10 @@ are sign-off's bench on the same RTL.
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | line_start to last beat (`bench_line_cycles`) | at most 1100 cycles | 1041 | sign-off bench, `workload` |
-| line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 21 | sign-off bench, `workload` and `phases` |
-| throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh | bench `workload` |
-| div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4, first beats 20 to 23 cycles | bench `div_sync`, record *div_sync realignment in RTL simulation* |
+| line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 21 | sign-off bench, `workload` |
+| line_start to first beat over every run, div_sync stretches included (`bench_max_first_beat_cycles`) | at most 24 cycles | 24 | sign-off bench, `div_sync` |
+| throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh at `V_TAPS` = 3 | bench `workload` |
+| div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4; one div_sync on each edge from e0 to e0 + 23 in each clk_quarter phase, first beats 18 to 24 cycles | bench `div_sync`, record *div_sync realignment in RTL simulation* |
 | slack per clock-domain pair | both corners, both modes | every pair timed, none negative: worst setup +0.026 ns (clk_core, func, slow), worst hold +0.009 ns (clk_core, shift, fast) | `c15`, `make domain-slack`, record *Release 1.2, run c15* |
 | setup, func, slow corner | not negative | +0.026 ns | `c15`, sign-off |
 | setup before the ECO, func, slow (aim of 1.2) | at least -0.3 ns | -0.285 ns, met after two ECO rounds of repairs | `c15`, ECO measurement |
@@ -82,10 +83,8 @@ are sign-off's bench on the same RTL.
   takes clk_core through an ECO buffer halfway along its spine edge, which
   the tree script itself does not build.
 - The testbench runs the ring clock at 20 ns, not 50 ns, except in
-  `workload`. At 2 ns, with the back-to-back writes of the `errors` run, a
-  minimum-length ring reset is shorter than the core's handshake and the
-  design reports a wrong last-finished address. That case lies outside the
-  specification and is not checked.
+  `workload` and in the ring-reset and COLLECT checks of `reset_ring` and
+  `errors`.
 - In shift, the hold exception from `rst_n` and `ring_rst_n` rests on the
   test protocol holding both resets high while `scan_en` is high, and no
   check enforces it. In func, `make check-reset-inputs` shows that both
