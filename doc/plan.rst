@@ -536,8 +536,8 @@ one buffer in the middle of each half. In shift it takes clk_core from the
 first spine edge on its side, ahead of the edge's repeater, which pays for
 that extra stage. The spine, the upper local nets and every tree net longer
 than 300 um use double width and spacing on Metal4 and Metal5, which the
-wire estimates assume for all clock wires. Every tree pin stays within
-150 ps of slew at every corner, and the constraints state that limit
+wire estimates assume for all clock wires. The tree is built to keep every
+pin within 150 ps of slew at every corner, and the constraints state that limit
 (``set_max_transition -clock_path``). The timing ECO counts the tree pins over
 it on the routed layout and mends them: a buffer or mux takes the next size,
 the buffer after a clock gate copy moves next to the gate, and a far pin of a
@@ -546,7 +546,10 @@ driver with no larger size gets a buffer of its own halfway. On release
 to the ring mux's shift input, and, with extracted parasitics, clk_core
 reaches its registers and memories in 1.706 to 2.252 ns at the slow corner
 (0.546 ns of skew) in func and in shift, and the worst tree pin reads
-0.144 ns of slew. Release 1.1 (run ``c3``) has the earlier tree with four
+0.144 ns of slew. On the layout of the repaired RTL (run ``c17``) 14 input
+pins of two spine nets of the ring tree, each a ``buf_16`` in the middle of
+about 1,850 um of wire, read 0.157 to 0.203 ns at the slow corner, and none
+of these mends applies to them. Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 
 Clock gates in the datapath

@@ -6,6 +6,28 @@ end from a clean checkout with an empty build folder, and recorded together
 with the database it built. Releases 1.0 and 1.1 are not signed off, because
 the mutant score is still open in both.
 
+Main branch after release 1.2
+-----------------------------
+
+Release 1.2 has four defects at its ports, repaired on the main branch with
+the RTL of bf78482 and the testbench checks that show each one (record
+*Frame restart, first beat under div_sync and ring completion*):
+
+- two ``frame_start`` pulses on neighbouring edges cancelled the line
+  writer's restart, and a ``div_sync`` on the ``frame_start`` edge made it
+  restart one clk_half edge early, so a whole frame could be lost or shifted;
+- the first beat could leave 25 or 26 cycles after ``line_start`` when a
+  ``div_sync`` stretched clk_quarter just before it (the limit is 24);
+- a command that the core finished while ``ring_rst_n`` held the ring node
+  was never reported as the last finished one;
+- a COLLECT answer could carry the address or read data of two commands.
+
+Run ``c17``, one ``make signoff`` of bf78482 from a clean checkout with an
+empty build folder, is the layout of the repaired RTL. It is not a release:
+14 pins of the ring tree's spine read over 150 ps at the slow corner, so the
+clock report fails, and power over the lines reads 83.53 mW against 81.46 mW
+for 1.2 (record *Layout and sign-off of the repaired RTL, run c17*).
+
 Release 1.2
 -----------
 

@@ -453,6 +453,33 @@ the standard-cell area.
      - 0
      - 0 (DRC and LVS passed)
      - 1.385
+   * - ``c17``, clean clone of bf78482 (repaired RTL), ``make signoff``, 172 minutes, before the ECO
+     - bf78482
+     - routed
+     - -0.686
+     - -3.49
+     - +0.010
+     - 0 (one tree net left without its wide rule)
+     - 0 (router)
+     - not read
+   * - ``c17`` after three ECO rounds: sign-off 29 passed, record failed on the moved figures, clock report failed on 14 ring-tree spine pins at up to 0.203 ns, every other project script passing (record *Layout and sign-off of the repaired RTL, run c17*)
+     - bf78482
+     - routed, filled, streamed
+     - +0.097
+     - 0
+     - +0.017
+     - 0
+     - 0 (DRC and LVS passed)
+     - 1.403
+   * - ``t5``, ECO with spine drivers split by side on ``c17``'s routed database (flow/trials/eco_spine_split.patch); round 3 input: 3 tree pins over at the ring mux, shift hold -0.073 ns; not taken
+     - bf78482
+     - routed, ECO
+     - +0.055
+     - 0
+     - -0.073
+     - 0
+     - not read
+     - not read
 
 Records
 -------
@@ -521,3 +548,10 @@ Records
   sign-off, the project's scripts and the table against ``c6`` and 1.1.
 - *Slack by clock domain pair, run c15*: worst setup and hold per pair of
   clocks on release 1.2's layout (written by scripts/domain_slack.sh).
+- *Frame restart, first beat under div_sync and ring completion*: the
+  testbench checks of the four RTL repairs, before and after them.
+- *Layout and sign-off of the repaired RTL, run c17*: the clean rebuild of
+  the repaired RTL, its ECO rounds, the ring tree's spine pins over 150 ps,
+  trial ``t5`` and the figures against release 1.2.
+- *Slack by clock domain pair, run c17*: worst setup and hold per pair of
+  clocks on the layout of ``c17`` (written by scripts/domain_slack.sh).

@@ -9,23 +9,31 @@ nine single-port SRAMs, running at 108 MHz (`clk_core`) with 54 and 27 MHz
 clocks gated from it on the block and a 20 MHz configuration ring, in a
 functional and a scan shift mode.
 
-![Routed layout of release 1.2, run c15](runs/final-c15.png)
+![Routed layout of run c17](runs/final-c17.png)
 
-The current release is 1.2 (commit ea4873d, final database of run `c15`).
-Its `make signoff`, from a clean checkout with an empty build folder, ends in
-**SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not
-applicable), with the record check passing against the committed
-runs/signoff.csv in the same run and every one of the project's scripts
-passing on the same database; `signoff run --release` on that database
-passes too. One target of the release is missed and
-listed below: power over the workload's lines.
+The main branch is release 1.2's design with four repairs of what it does at
+its ports: the line writer restarts correctly after any `frame_start`, the
+first beat leaves within 24 cycles of `line_start` also when `div_sync`
+stretches clk_quarter, the last finished command is reported after a ring
+reset, and a COLLECT answer never mixes two commands (RTL at bf78482, record
+*Frame restart, first beat under div_sync and ring completion*). Its layout
+is run `c17`, one `make signoff` from a clean checkout of bf78482 with an
+empty build folder. **It is not signed off.** The project's clock report
+finds 14 pins of the ring tree's spine over the 150 ps clock-path slew limit
+at the slow corner, and sign-off's record check failed in that run because
+the figures moved from release 1.2's. Sign-off run again on the same
+database with `--record` ended in SIGNOFF PASS (29 checks passed, the record
+written to runs/signoff.csv rather than compared)COMPARE_README.
+
+Release 1.2 (commit ea4873d, run `c15`) is the last release that signed off,
+and it has the four defects above.
 
 ## Targets and results
 
-Figures are release 1.2's and come from run `c15`, one `make signoff` from a
-clean checkout of ea4873d (RTL at 5cee1ab, flow at e5fb832): its whole
+Figures come from run `c17`, the `make signoff` of bf78482: its whole
 sign-off and the project's scripts as `make signoff` ran them. Bench figures
-are sign-off's bench on the same RTL.
+are sign-off's bench on the same RTL with the testbench of the landing
+commit.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -33,55 +41,67 @@ are sign-off's bench on the same RTL.
 | line_start to first beat (`bench_first_beat_cycles`) | at most 24 cycles | 21 | sign-off bench, `workload` |
 | line_start to first beat over every run, div_sync stretches included (`bench_max_first_beat_cycles`) | at most 24 cycles | 24 | sign-off bench, `div_sync` |
 | throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh at `V_TAPS` = 3 | bench `workload` |
-| div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4; one div_sync on each edge from e0 to e0 + 23 in each clk_quarter phase, first beats 18 to 24 cycles | bench `div_sync`, record *div_sync realignment in RTL simulation* |
-| slack per clock-domain pair | both corners, both modes | every pair timed, none negative: worst setup +0.026 ns (clk_core, func, slow), worst hold +0.009 ns (clk_core, shift, fast) | `c15`, `make domain-slack`, record *Release 1.2, run c15* |
-| setup, func, slow corner | not negative | +0.026 ns | `c15`, sign-off |
-| setup before the ECO, func, slow (aim of 1.2) | at least -0.3 ns | -0.285 ns, met after two ECO rounds of repairs | `c15`, ECO measurement |
-| hold, both modes, every corner | not negative | +0.009 ns (shift, fast) | `c15`, sign-off |
-| insertion delay per functional clock, slow | at most 2.7 ns | 2.252 ns latest in func and in shift | `c15`, `make clock-report` |
-| insertion delay per functional clock, fast | at most 2.7 ns | 1.048 ns latest in func and in shift | `c15`, `make clock-report` |
-| clk_core skew, func and shift, slow | at most 0.6 ns | 0.546 ns | `c15`, `make clock-report` |
-| divided clocks against clk_core, slow | at most 0.6 ns | 0.483 ns (clk_half), 0.475 ns (clk_quarter) | `c15`, `make clock-report` |
-| tree pins over 150 ps of slew | none, at every corner and mode | none, worst 0.144 ns at slow | `c15`, `make clock-report` |
-| clock pin slew at typical | at most 150 ps | 84.0 ps | `c15`, sign-off |
-| slew, load and fanout | Liberty and SDC limits | no pin over | `c15`, sign-off |
-| DRC, LVS, antennas | clean | pass (main rules) | `c15`, sign-off |
-| IR drop per rail | at most 3% | 0.087% | `c15`, sign-off |
-| power over the lines at typical (1.2) | at most 79.44 mW, 10% below run `c6` | 81.46 mW, **missed** (three attempts, see below) | `c15`, sign-off |
-| power over the whole workload at typical (1.2) | at most 51.65 mW | 37.30 mW | `c15`, `make power-whole` |
-| equivalence with synthesis and with the RTL | proved | pass, filter compare points checked by random cycles rather than proved | `c15`, sign-off |
-| core utilization and regional density | 53% outline, 65% after growth | 57.8% at placement, worst region 0.54 (0.64 after growth) | `c15`, `make check-floorplan` |
+| div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4; one div_sync on each edge from e0 to e0 + 23 in each clk_quarter phase, first beats 18 to 24 cycles | bench `div_sync`, record *Frame restart, first beat under div_sync and ring completion* |
+| slack per clock-domain pair | both corners, both modes | every pair timed, none negative: worst setup +0.097 ns (clk_core, func, slow), worst hold +0.017 ns (clk_core, shift, fast) | `c17`, `make domain-slack`, record *Slack by clock domain pair, run c17* |
+| setup, func, slow corner | not negative | +0.097 ns | `c17`, sign-off |
+| setup before the ECO, func, slow (aim of 1.2) | at least -0.3 ns | -0.686 ns, **missed**; met after two ECO rounds of repairs | `c17`, ECO measurement |
+| hold, both modes, every corner | not negative | +0.017 ns (shift, fast) | `c17`, sign-off |
+| insertion delay per functional clock, slow | at most 2.7 ns | 2.236 ns latest in func and in shift | `c17`, `make clock-report` |
+| insertion delay per functional clock, fast | at most 2.7 ns | 1.036 ns latest in func and in shift | `c17`, `make clock-report` |
+| clk_core skew, func and shift, slow | at most 0.6 ns | 0.517 ns | `c17`, `make clock-report` |
+| divided clocks against clk_core, slow | at most 0.6 ns | 0.481 ns (clk_half), 0.425 ns (clk_quarter) | `c17`, `make clock-report` |
+| tree pins over 150 ps of slew | none, at every corner and mode | **14 at slow** in func (clk_ring) and in shift (clk_core), worst 0.203 ns; none at fast | `c17`, `make clock-report` |
+| clock pin slew at typical | at most 150 ps | 82.1 ps | `c17`, sign-off |
+| slew, load and fanout | Liberty and SDC limits | no pin over | `c17`, sign-off |
+| DRC, LVS, antennas | clean | pass (main rules) | `c17`, sign-off |
+| IR drop per rail | at most 3% | 0.092% | `c17`, sign-off |
+| power over the lines at typical (1.2) | at most 79.44 mW, 10% below run `c6` | 83.53 mW, **missed** (three attempts, see below) | `c17`, sign-off |
+| power over the whole workload at typical (1.2) | at most 51.65 mW | 38.63 mW | `c17`, `make power-whole` |
+| equivalence with synthesis and with the RTL | proved | pass, filter compare points checked by random cycles rather than proved | `c17`, sign-off |
+| core utilization and regional density | 53% outline, 65% after growth | 58.0% at placement, worst region 0.54 (0.65 after growth) | `c17`, `make check-floorplan` |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
-| mutants caught | 26 of 30, 20 of 20 in control logic | 26 of 30, 20 of 20 | sign-off mutants |
-| scan chains | eight, shifted through | eight chains of 11,032 flops, no mismatch | `c15`, `make scan-shift` |
-| control outputs after reset | never unknown | no unknown output | `c15`, `make reset-xcheck` |
-| hand-off views | written and consistent | every port within 0.1 ps of the block's constraints in both modes at every corner, latencies within 2 ps of the clock report | `c15`, `make handoff-check` |
-| cell count | about 54,000 logic cells (limit 64,000); at most 69,500 in the layout (1.2) | 52,922 at synthesis, 67,811 in the layout | `c15`, sign-off size |
-| cell area | at most 1,415,000 um2 (1.2) | 1,384,857 um2 | `c15`, sign-off |
+| mutants caught | 26 of 30, 20 of 20 in control logic | 27 of 30, 20 of 20 | sign-off mutants |
+| scan chains | eight, shifted through | eight chains of 11,055 flops, no mismatch | `c17`, `make scan-shift` |
+| control outputs after reset | never unknown | no unknown output | `c17`, `make reset-xcheck` |
+| hand-off views | written and consistent | pins, constraints and clock latencies agree with the clock report | `c17`, `make handoff-check` |
+| cell count | about 54,000 logic cells (limit 64,000); at most 69,500 in the layout (1.2) | 53,115 at synthesis, 68,942 in the layout | `c17`, sign-off size |
+| cell area | at most 1,415,000 um2 (1.2) | 1,403,284 um2 | `c17`, sign-off |
 
 ## What is open
 
+- **Clock-path slew on the ring tree.** In run `c17`, 14 input pins of two
+  nets of the ring tree's spine read 0.157 to 0.203 ns at the slow corner
+  against the 150 ps limit, in func (clk_ring) and in shift (clk_core through
+  the ring mux), so `make clock-report` and `make signoff` fail. Each net is a
+  `buf_16` in the middle of about 1,850 um of wire, and the ECO has no larger
+  size for it. An ECO step that splits such a driver by side (trial `t5`,
+  flow/trials/eco_spine_split.patch, not in the flow) cleared those pins but
+  left three over at the ring mux and shift hold at -0.073 ns before its last
+  round. Release 1.2's layout had no pin over (worst 0.144 ns). Listed in
+  signoff/pending (record *Layout and sign-off of the repaired RTL, run
+  c17*).
 - **Power over the lines.** The aim of 10% below run `c6` (79.44 mW) is
   missed by three attempts: the datapath clock gates (`c9`, 80.85 mW), the
   same with the lane row-cache tags and read addresses gated (`a2`,
   81.34 mW), and local tree stages that may take a smaller buffer (`c13`,
   79.61 mW, not on the main branch: 16 ps of skew margin left). Release 1.2
-  reads 81.46 mW, 7.7% below `c6`. What limits it is mostly data: the
+  reads 81.46 mW, 7.7% below `c6`, and run `c17` 83.53 mW, 5.4% below. What limits it is mostly data: the
   registers (31.3 mW in sign-off's sequential group), the filter's multipliers and the
   coefficient memory reads (records *Power over the lines and clock gates in
   the RTL* and *Clock-tree sizing for power over the lines, trials t3 and run
   c13*).
-- **Surviving mutants.** Four of the 30 drawn mutants survive; the bar of 26
-  caught is met.
+- **Surviving mutants.** Three of the 30 drawn mutants survive; the bar of
+  26 caught is met.
   They change no port output within the specification's limits: the slot
   wrap bit is constant at `V_TAPS` = 3, bit 38 of the vertical coefficient
-  word is masked on every read, the ring's acknowledge guard reloads only
-  values held while the handshake is open, and the red lane's `same_word`
-  compare is masked by the duplicate-tap flag.
-- **Margins.** Hold at the fast corner in shift is +0.009 ns and setup at
-  the slow corner +0.026 ns after the ECO. The ring mux's shift input now
-  takes clk_core through an ECO buffer halfway along its spine edge, which
-  the tree script itself does not build.
+  word is masked on every read, and the red lane's `same_word` compare is
+  masked by the duplicate-tap flag.
+- **Margins.** Hold at the fast corner in shift is +0.017 ns and setup at
+  the slow corner +0.097 ns after the ECO. Setup before the ECO read
+  -0.686 ns in `c17`, against the aim of -0.3 ns that release 1.2 met.
+- The line after an overrun leaves its first beat within the specification's
+  bound in every simulated case, but the number of gap beats such a line can
+  hold is not bounded by a check.
 - The testbench runs the ring clock at 20 ns, not 50 ns, except in
   `workload` and in the ring-reset and COLLECT checks of `reset_ring` and
   `errors`.
@@ -92,7 +112,8 @@ are sign-off's bench on the same RTL.
 - Sign-off does not run the kit's extra DRC rules or its density rules on a
   design of over 10,000 cells, counts power without glitches (activity from
   a run without cell delays), and takes IR drop as static with ideal supplies
-  at the TopMetal1 pins; none of these was run on release 1.2's layout.
+  at the TopMetal1 pins; none of these was run on release 1.2's layout or
+  on run `c17`'s.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded from
   coverage with its reason.
 
@@ -107,7 +128,7 @@ rebuild it, are in *Release notes* under doc/.
 | `rtl/` | SystemVerilog, one module per file, top `spr_slice` |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO; `flow/trials/` holds an ECO trial patch that the build does not use |
 | `scripts/` | the project's own checks and hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records and the layout picture |
@@ -125,7 +146,7 @@ the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 rounds (`make eco`), the whole `signoff` run and the project's own scripts (floorplan check, clock report, slack per domain
 pair, scan shift, reset check, hand-off views and their cross-check, and
 power over the whole workload), and fails
-if any of them fails. For run `c15` it took 183 minutes, with placement on
+if any of them fails. For run `c17` it took 172 minutes, with placement on
 four threads and routing on eight. A flow variant other than `base` is chosen with
 `FLOW_VARIANT=NAME`, and sign-off then reads `-D layout=NAME_eco`.
 
