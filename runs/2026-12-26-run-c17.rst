@@ -99,7 +99,10 @@ layout). It wrote runs/signoff.csv in 18 minutes::
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS spr_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-COMPARE_RESULT
+A third run on the same database compared the figures with that file::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's scripts in the same ``make signoff``: the floorplan check
 (28 of 28), slack per domain pair (every pair timed, none negative, record

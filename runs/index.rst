@@ -462,7 +462,7 @@ the standard-cell area.
      - 0 (one tree net left without its wide rule)
      - 0 (router)
      - not read
-   * - ``c17`` after three ECO rounds: sign-off 29 passed, record failed on the moved figures, clock report failed on 14 ring-tree spine pins at up to 0.203 ns, every other project script passing (record *Layout and sign-off of the repaired RTL, run c17*)
+   * - ``c17`` after three ECO rounds: sign-off 29 passed, record failed on the moved figures, clock report failed on 14 ring-tree spine pins at up to 0.203 ns, every other project script passing; sign-off again on the same database with ``--record``, then compared: SIGNOFF PASS, 30 passed (record *Layout and sign-off of the repaired RTL, run c17*)
      - bf78482
      - routed, filled, streamed
      - +0.097
