@@ -114,6 +114,10 @@ export SPR_CLOCK_RING_REACH = 900
 # from the tree's estimated power on rc1's placement for 8 ps of skew.
 export SPR_CLOCK_STAGE = 0.18
 export SPR_CLOCK_STAGE_TOLERANCE = 0.015
+# Slew (ns) at the slow corner, by the tree's buffer model, above which the
+# net of a buf_16 is split among copies of its driver. Routed nets of 700 to
+# 1,300 um read up to 0.03 ns more than the model on run c17.
+export SPR_CLOCK_SPLIT_SLEW = 0.12
 # Port budgets follow the built tree, so the hook reads the constraints again
 # and repairs there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1

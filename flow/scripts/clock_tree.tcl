@@ -621,6 +621,123 @@ foreach net [lreverse $::local_nets] {
     $inst swapMaster [dict get $::tree_masters $size]
 }
 
+# Long nets of the largest size
+# A net that a buf_16 would drive with more slew than SPR_CLOCK_SPLIT_SLEW,
+# by the model above with the wire taken as the pins' spanning tree, has no
+# larger size to take. Its loads are split by place among copies of the
+# driver beside it on the same input, so no branch gains a stage, in as few
+# groups as keep each copy within the bound. A group over the bound on its
+# own gets its copy halfway to it. The nets are taken from the leaves up,
+# so that a driver's copies count as loads of the net above.
+proc pin_load {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && $pin ne "NULL"} {
+        set port [$pin liberty_port]
+        if {$port ne "NULL" && $port ne ""} {
+            return [expr {[$port capacitance NULL max] * 1e12}]
+        }
+    }
+    return 0.005
+}
+proc tree_length {points} {
+    set inside [list [lindex $points 0]]
+    set outside [lrange $points 1 end]
+    set length 0.0
+    while {[llength $outside]} {
+        set best ""
+        set index 0
+        foreach point $outside {
+            foreach other $inside {
+                set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+            }
+            incr index
+        }
+        set length [expr {$length + $best}]
+        lappend inside [lindex $outside $best_index]
+        set outside [lreplace $outside $best_index $best_index]
+    }
+    return $length
+}
+proc split_slew {x y items} {
+    set load 0.0
+    set points [list [list $x $y]]
+    foreach item $items {
+        set load [expr {$load + [pin_load [lindex $item 2]]}]
+        lappend points [lrange $item 0 1]
+    }
+    lassign [dict get $::buffer_models 16] delay delay_slope slew slew_slope
+    return [expr {$slew + $slew_slope * ($load + [tree_length $points] * $::wire_load)}]
+}
+set split_bound $::env(SPR_CLOCK_SPLIT_SLEW)
+set ::split_count 0
+foreach inst [lreverse $::tree_cells] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found item_x item_y
+            lappend items [list $item_x $item_y $iterm 0 1.0]
+        }
+    }
+    set before [split_slew $x $y $items]
+    if {$before <= $split_bound || [llength $items] < 2} {
+        if {$before > $split_bound} {
+            puts [format "clock_tree: %s drives one load at %.3f ns by the model" [$net getName] $before]
+        }
+        continue
+    }
+    for {set parts 2} {$parts <= [llength $items]} {incr parts} {
+        set groups [split_items $items $parts]
+        set worst 0.0
+        foreach group $groups {
+            set worst [expr {max($worst, [split_slew $x $y $group])}]
+        }
+        if {$worst <= $split_bound} {
+            break
+        }
+    }
+    set input [[$inst findITerm A] getNet]
+    set wide [expr {[lsearch -exact $::wide_nets $net] >= 0}]
+    set after {}
+    foreach group [lrange $groups 1 end] {
+        set copy_x $x
+        set copy_y $y
+        if {[split_slew $x $y $group] > $split_bound} {
+            lassign [box_center $group] group_x group_y
+            set copy_x [expr {($x + $group_x) / 2.0}]
+            set copy_y [expr {($y + $group_y) / 2.0}]
+        }
+        set copy [tree_cell 16 $copy_x $copy_y $input]
+        foreach item $group {
+            [lindex $item 2] disconnect
+            [lindex $item 2] connect $copy
+        }
+        if {$wide} {
+            lappend ::wide_nets $copy
+        }
+        lappend after [format %.3f [split_slew $copy_x $copy_y $group]]
+        incr ::split_count
+    }
+    set first [lindex $groups 0]
+    if {[split_slew $x $y $first] > $split_bound} {
+        lassign [box_center $first] group_x group_y
+        $inst setLocation [expr {round(($x + $group_x) / 2.0)}] [expr {round(($y + $group_y) / 2.0)}]
+        set x [expr {($x + $group_x) / 2.0}]
+        set y [expr {($y + $group_y) / 2.0}]
+    }
+    set after [linsert $after 0 [format %.3f [split_slew $x $y $first]]]
+    puts [format "clock_tree: %s split in %d, %.3f ns by the model, then %s" [$net getName] [llength $groups] $before [join $after " "]]
+}
+puts "clock_tree: $::split_count driver copies for long nets"
+
 # Double-width rule on Metal4 and Metal5
 # The estimates take every clock wire at the rule's resistance, and long nets
 # without it read up to 0.19 ns of slew once routed, so every tree net longer
