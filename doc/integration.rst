@@ -541,8 +541,9 @@ Input schedule
 The window holds 20 rows, so the receiver must keep to this schedule:
 
 - after ``frame_start``, rows 0 to 11 before the frame's first
-  ``line_start``, which takes at least 7,680 clk_core cycles plus the
-  writer's restart of four clk_half cycles;
+  ``line_start``, which takes at least 7,680 clk_core cycles from the edge
+  on which ``pix_ready`` is high again after ``frame_start``
+  (specification, Line writer);
 - then at least five rows in every four line periods of 1,100 cycles.
 
 ``pix_ready`` falls when the receiver runs too far ahead, so a faster

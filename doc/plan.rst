@@ -369,7 +369,8 @@ reads in turn for subpixels 1 and 3, and a writer word that waits for the same
 memory costs it up to two more cycles, so subpixel 3 reaches the packer by
 ``e0 + 63``. For a supported mesh the first beat therefore leaves at most 48
 cycles (52 at ``V_TAPS = 5``) after the first clk_quarter edge at or after
-``e0 + D``. It may hold gap beats, and its last beat still leaves by
+``e0 + D``, and three more when a ``div_sync`` stretches clk_quarter just
+before it. It may hold gap beats, and its last beat still leaves by
 ``e0 + 1100``. From the line after it the timing is again as above.
 
 Clocks
