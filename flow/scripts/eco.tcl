@@ -281,6 +281,9 @@ if {![file exists $::env(ECO_NETS).start]} {
     close $stream
 }
 
+# Nets whose loads move to a copy of their driver
+set ::rewired {}
+
 # Cells before the repair
 set_dont_use $::env(DONT_USE_CELLS)
 set before {}
@@ -442,6 +445,7 @@ if {$role eq "slow"} {
         sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_1 sg13g2_mux2_2
     }
     set mended {}
+    set split {}
     foreach entry [clock_slew_pins $::env(ECO_CLOCK_SLEW_TARGET)] {
         lassign $entry name iterm driver
         if {$driver eq "" || [dict exists $mended [$driver getName]]} {
@@ -466,7 +470,11 @@ if {$role eq "slow"} {
             continue
         }
         if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-            puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, driver [$driver getName] ($master) has no larger size"
+            if {$master eq "sg13g2_buf_16"} {
+                dict set split [$driver getName] $name
+            } else {
+                puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, driver [$driver getName] ($master) has no larger size"
+            }
             continue
         }
         lassign [[$driver getFirstOutput] getAvgXY] found from_x from_y
@@ -475,6 +483,44 @@ if {$role eq "slow"} {
             [list $iterm] [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}] CLOCK]
         dict set mended [$driver getName] 1
         puts "eco: clock pin $name over $::env(ECO_CLOCK_SLEW_TARGET) ns, $buffer put halfway from [$driver getName] ($master)"
+    }
+
+    # A buf_16 whose buffer loads read over the target gets a copy beside it
+    # on the same input, which takes the half of its loads on the far side of
+    # their middle along the wider axis. No branch gains a stage, and the net
+    # above gains only a pin, where copies placed among their loads (trial
+    # t5) lengthened it past the limit. The tree build splits such nets by
+    # its model, and this mends one that routing left over it.
+    dict for {name pin} $split {
+        set driver [$block findInst $name]
+        set output [[$driver findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {[llength $loads] < 2} {
+            puts "eco: clock pin $pin over $::env(ECO_CLOCK_SLEW_TARGET) ns, driver $name (sg13g2_buf_16) has one load"
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set far [lmap load [lrange $sorted $half end] {lindex $load 0}]
+        set copy [add_buffer [$driver getMaster] clock_split clock_split_net [[$driver findITerm A] getNet] \
+            $far {*}[$driver getLocation] CLOCK]
+        set rule [$output getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            [[[$block findInst $copy] findITerm X] getNet] setNonDefaultRule $rule
+        }
+        lappend ::rewired [$output getName]
+        dict set mended $name 1
+        puts "eco: clock pin $pin over $::env(ECO_CLOCK_SLEW_TARGET) ns, [llength $far] of the [llength $loads] loads of $name (sg13g2_buf_16) moved to its copy $copy"
     }
     puts "eco: [dict size $mended] clock drivers mended for slew"
 }
@@ -569,8 +615,12 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets of new, resized or moved cells, for the routing step
+# Nets of new, resized or moved cells, and nets that lost loads to a copy
+# of their driver, for the routing step
 set changed {}
+foreach name $::rewired {
+    dict set changed $name 1
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
