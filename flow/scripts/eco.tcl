@@ -609,7 +609,16 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+# Where a new cell finds no free site among the held ones (run c19's round
+# 2: one hold buffer, DPL-0036), legalization runs again with every cell
+# free, and the nets of the cells it moves are routed again below.
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalization with the unchanged cells held failed ($message), so it runs again with every cell free"
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
