@@ -609,16 +609,50 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# Where a new cell finds no free site among the held ones (run c19's round
-# 2: one hold buffer, DPL-0036), legalization runs again with every cell
-# free, and the nets of the cells it moves are routed again below.
-if {[catch {detailed_placement} message]} {
-    puts "eco: legalization with the unchanged cells held failed ($message), so it runs again with every cell free"
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+# A new cell that the repair put outside the core or on a memory starts at
+# the nearest point beside it, so that legalization finds a site within its
+# search (run c19, round 2: a hold buffer at a north port above the blue even
+# memory, 250 um from the nearest row, stopped legalization with DPL-0036).
+set core [$block getCoreArea]
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories [$inst getBBox]
     }
-    detailed_placement
 }
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $y))}]
+    foreach box $memories {
+        if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+            set sides {}
+            if {[$box xMin] - $width >= [$core xMin]} {
+                lappend sides [list [expr {$x + $width - [$box xMin]}] [expr {[$box xMin] - $width}] $y]
+            }
+            if {[$box xMax] + $width <= [$core xMax]} {
+                lappend sides [list [expr {[$box xMax] - $x}] [$box xMax] $y]
+            }
+            if {[$box yMin] - $height >= [$core yMin]} {
+                lappend sides [list [expr {$y + $height - [$box yMin]}] $x [expr {[$box yMin] - $height}]]
+            }
+            if {[$box yMax] + $height <= [$core yMax]} {
+                lappend sides [list [expr {[$box yMax] - $y}] $x [$box yMax]]
+            }
+            lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+        }
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        puts "eco: [$inst getName] starts at $x $y, from [$inst getLocation] outside the core or on a memory"
+        $inst setLocation $x $y
+    }
+}
+detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
