@@ -539,18 +539,23 @@ that extra stage. The spine, the upper local nets and every tree net longer
 than 300 um use double width and spacing on Metal4 and Metal5, which the
 wire estimates assume for all clock wires. The tree is built to keep every
 pin within 150 ps of slew at every corner, and the constraints state that limit
-(``set_max_transition -clock_path``). The timing ECO counts the tree pins over
-it on the routed layout and mends them: a buffer or mux takes the next size,
-the buffer after a clock gate copy moves next to the gate, and a far pin of a
-driver with no larger size gets a buffer of its own halfway. On release
-1.2's layout (run ``c15``) that put a ``buf_8`` halfway along the spine edge
-to the ring mux's shift input, and, with extracted parasitics, clk_core
-reaches its registers and memories in 1.706 to 2.252 ns at the slow corner
-(0.546 ns of skew) in func and in shift, and the worst tree pin reads
-0.144 ns of slew. On the layout of the repaired RTL (run ``c17``) 14 input
-pins of two spine nets of the ring tree, each a ``buf_16`` in the middle of
-about 1,850 um of wire, read 0.157 to 0.203 ns at the slow corner, and none
-of these mends applies to them. Release 1.1 (run ``c3``) has the earlier tree with four
+(``set_max_transition -clock_path``). The buf_16 is the largest size, so
+where a buf_16 would drive its net with more than 0.12 ns of slew by the
+tree's buffer model, with the wire taken as the pins' spanning tree, the
+loads are split by place among copies of the driver beside it on the same
+input, and no branch gains a stage. The timing ECO counts the tree pins over
+145 ps on the routed layout and mends them: a buffer or mux takes the next
+size, the buffer after a clock gate copy moves next to the gate, a far
+register pin of a driver with no larger size gets a buffer of its own
+halfway, and a buf_16 that drives buffers gives the far half of its loads to
+a copy beside it. Before legalization, a cell that the ECO adds outside the
+core or on a memory starts at the nearest point beside it. Run ``c17``, the
+last layout of the block that completed, was built before the split in the
+tree build and in the ECO: with extracted parasitics, clk_core reaches its
+registers and memories in 1.719 to 2.236 ns at the slow corner (0.517 ns of
+skew) in func and in shift, and 14 input pins of two ring-tree nets read
+0.157 to 0.203 ns of slew (record *Clock-path slew of the repaired RTL's
+tree, runs c18 to c21*). Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 
 Clock gates in the datapath

@@ -28,6 +28,14 @@ empty build folder, is the layout of the repaired RTL. It is not a release:
 clock report fails, and power over the lines reads 83.53 mW against 81.46 mW
 for 1.2 (record *Layout and sign-off of the repaired RTL, run c17*).
 
+For that slew the tree build splits any ``buf_16`` net over 0.12 ns of
+modelled slew among copies of its driver (9055763), the ECO gives half the
+loads of a ``buf_16`` still over its target to a copy beside it (3658141),
+and the ECO starts a new cell that lands outside the core or on a memory
+beside it before legalization (6116240). No layout with these changes has
+completed ``make signoff`` yet (record *Clock-path slew of the repaired
+RTL's tree, runs c18 to c21*).
+
 Release 1.2
 -----------
 

@@ -480,6 +480,60 @@ the standard-cell area.
      - 0
      - not read
      - not read
+   * - ``c18``, clean clone of 9055763 (tree build splits long ``buf_16`` nets), ``make signoff``; identical to ``c19`` up to the ECO's second round, stopped there
+     - bf78482
+     - routed
+     - -0.374
+     - -1.29
+     - +0.012
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c19``, clean clone of 3658141 (tree split and the ECO's split of a ``buf_16``), ``make signoff``, before the ECO: worst ring-tree pin 0.128 ns
+     - bf78482
+     - routed
+     - -0.374
+     - -1.29
+     - +0.012
+     - 0 (two tree nets left without their wide rule)
+     - 0 (router)
+     - not read
+   * - ``c19`` at the ECO's second round input: three spine nets over 150 ps after the first round's clock routing; the round's hold repair stopped on legalization (DPL-0036), 114 minutes (record *Clock-path slew of the repaired RTL's tree, runs c18 to c21*)
+     - bf78482
+     - routed, ECO
+     - -0.060
+     - -0.13
+     - -0.050
+     - 0
+     - not read
+     - not read
+   * - ``c20``, ``make signoff`` in ``c19``'s build at 08204d9 (legalization retried with every cell free): same rounds, same stop
+     - bf78482
+     - routed, ECO
+     - -0.060
+     - -0.13
+     - -0.050
+     - 0
+     - not read
+     - not read
+   * - ``t6``, trial: ``c20``'s ECO continued by hand from its failing step with the ECO of 6116240; final: 6 spine pins over 150 ps at slow (worst 0.196 ns), clk_core skew 0.697 ns; not taken
+     - bf78482
+     - routed, ECO
+     - -0.224
+     - -0.77
+     - -0.082
+     - 0
+     - not read
+     - not read
+   * - ``c21``, ``make signoff`` at 6116240 on ``c19``'s routed database: first two ECO rounds as ``c19``'s, stopped in the second
+     - bf78482
+     - routed, ECO
+     - -0.060
+     - -0.13
+     - -0.050
+     - 0
+     - not read
+     - not read
 
 Records
 -------
@@ -555,3 +609,6 @@ Records
   trial ``t5`` and the figures against release 1.2.
 - *Slack by clock domain pair, run c17*: worst setup and hold per pair of
   clocks on the layout of ``c17`` (written by scripts/domain_slack.sh).
+- *Clock-path slew of the repaired RTL's tree, runs c18 to c21*: the tree
+  model against ``c17``'s routed tree, the split of long ``buf_16`` nets in
+  the tree build and in the ECO, runs ``c18`` to ``c21`` and trial ``t6``.

@@ -28,6 +28,15 @@ against the committed runs/signoff.csv ended in SIGNOFF PASS with 30 checks
 passed. Sign-off's own checks therefore pass on this layout, and the project's
 clock report does not.
 
+The flow has since been mended for that slew: the tree build splits any
+`buf_16` net over 0.12 ns of modelled slew among copies of its driver, the
+ECO gives half the loads of a `buf_16` still over its target to a copy
+beside it, and the ECO starts a new cell that lands outside the core or on
+a memory beside it before legalization. No layout built with these mends
+has completed `make signoff` yet (runs `c18` to `c21`, record *Clock-path
+slew of the repaired RTL's tree, runs c18 to c21*), so the figures below
+are still `c17`'s.
+
 Release 1.2 (commit ea4873d, run `c15`) is the last release that signed off,
 and it has the four defects above.
 
@@ -72,17 +81,25 @@ commit.
 
 ## What is open
 
-- **Clock-path slew on the ring tree.** In run `c17`, 14 input pins of two
-  nets of the ring tree's spine read 0.157 to 0.203 ns at the slow corner
-  against the 150 ps limit, in func (clk_ring) and in shift (clk_core through
-  the ring mux), so `make clock-report` and `make signoff` fail. Each net is a
-  `buf_16` in the middle of about 1,850 um of wire, and the ECO has no larger
-  size for it. An ECO step that splits such a driver by side (trial `t5`,
-  flow/trials/eco_spine_split.patch, not in the flow) cleared those pins but
-  left three over at the ring mux and shift hold at -0.073 ns before its last
-  round. Release 1.2's layout had no pin over (worst 0.144 ns). Listed in
-  signoff/pending (record *Layout and sign-off of the repaired RTL, run
-  c17*).
+- **Clock-path slew of the tree.** In run `c17`, 14 input pins of two
+  ring-tree nets read 0.157 to 0.203 ns at the slow corner against the
+  150 ps limit, in func (clk_ring) and in shift (clk_core through the ring
+  mux), so `make clock-report` and `make signoff` fail on it. Each net is a
+  `buf_16` in the middle of about 1,850 um of wire. With the tree build's
+  split (9055763) the routed ring tree of run `c19` reads at most 0.128 ns
+  before the ECO, but the ECO's first round, which routes every clock net of
+  the wide rule again, took three spine pins to 0.146 to 0.174 ns; the ECO's
+  split of their drivers (3658141) followed, and the round's hold repair
+  then stopped on a buffer it placed over a memory, mended in 6116240. Trial
+  `t6` took that ECO to its end: no ring-tree pin is over, but six pins of
+  the clk_core spine read up to 0.196 ns at slow, clk_core skew 0.697 ns,
+  and hold -0.082 ns at fast. The cause is the ECO's routing step, which
+  routes every wide-rule clock net again in each round and gave the spine
+  nets longer, more resistive paths each time; routing again only the
+  nets that a repair touched is the next step and has not been run. Listed
+  in signoff/pending. Trial `t5`'s
+  patch, flow/trials/eco_spine_split.patch, is outside the build and CI and
+  applies with `git apply` to the flow of bf78482.
 - **Power over the lines.** The aim of 10% below run `c6` (79.44 mW) is
   missed by three attempts: the datapath clock gates (`c9`, 80.85 mW), the
   same with the lane row-cache tags and read addresses gated (`a2`,
@@ -131,7 +148,7 @@ rebuild it, are in *Release notes* under doc/.
 | `rtl/` | SystemVerilog, one module per file, top `spr_slice` |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO; `flow/trials/` holds an ECO trial patch that the build does not use |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO; `flow/trials/` holds an ECO trial patch that the build does not use, for the flow of bf78482 |
 | `scripts/` | the project's own checks and hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records and the layout picture |
