@@ -53,13 +53,12 @@ if {$step eq "route"} {
     set names [split [string trim [read_lines $::env(ECO_NETS)]] "\n"]
     set names [lsort -unique [concat $names [nets_changed_since $start]]]
 
-    # Every net of a non-default rule is routed again whole, since on run g3
-    # the detailed router left 55 clock nets of the wide rule open.
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend names [$net getName]
-        }
-    }
+    # A net of the wide rule is routed again only when a repair touched it.
+    # Routing them all again in every round (kept since run g3, whose router
+    # left 55 of them open) gave spine nets longer and more resistive paths
+    # each round on the placement of c19, up to 0.196 ns of slew; with only
+    # the touched ones (trial t7) routing ended with 0 violations, the tree
+    # reached all 11,064 clk_core sinks and no tree pin read over 0.142 ns.
     set names [lsort -unique $names]
 
     # Each net loses its wire and a pin is reconnected, so that the
