@@ -32,7 +32,8 @@ For that slew the tree build splits any ``buf_16`` net over 0.12 ns of
 modelled slew among copies of its driver (9055763), the ECO gives half the
 loads of a ``buf_16`` still over its target to a copy beside it (3658141),
 and the ECO starts a new cell that lands outside the core or on a memory
-beside it before legalization (6116240). No layout with these changes has
+beside it before legalization (6116240) and routes again only the wide-rule
+clock nets that a repair touched (52796d1). No layout with these changes has
 completed ``make signoff`` yet (record *Clock-path slew of the repaired
 RTL's tree, runs c18 to c21*).
 

@@ -7,8 +7,8 @@ of two ring-tree nets, each driven by a ``buf_16`` in the middle of about
 1,850 um of wire, read 0.157 to 0.203 ns at the slow corner against the
 150 ps clock-path limit. This record gives the calibration behind the mend,
 the tree it builds on ``c17``'s placement, and the runs that took the flow
-with it towards sign-off. None of them reached a signed-off layout in this
-record; the last, ``c21``, is listed at the end with what it reached.
+with it towards sign-off, with trials ``t6`` and ``t7``. None of them reached
+a signed-off layout in this record.
 
 The RTL, the constraints and the placement are those of ``c17`` throughout:
 synthesis and every placement stage of runs ``c18`` and ``c19`` gave the same
@@ -161,9 +161,32 @@ the round added, gave some spine nets longer and more resistive paths:
 ``clock_tree_net_2671`` read 0.099 ns routed by the flow, 0.174 ns after the
 first round and 0.194 ns at its input pins after the third. A copy beside
 the driver halves a net's pins but not its wire, so the ECO's split did not
-keep up. The next attempt routes again only the wide-rule nets that a
-repair touched or that the router left open, and keeps the flow's route of
-the others; it has not been run.
+keep up.
+
+``t7``
+   A trial of the ECO of commit 52796d1, which routes again only the
+   wide-rule nets that a repair touched: ``make eco ECO_ROUNDS=1`` in
+   ``c19``'s build, one round of repairs on ``c19``'s routed database (as in
+   every run above) and the second round's measurement. Its round routed 491
+   nets again (825 in ``c19``'s), with 0 violations at the end of detailed
+   routing. The second round's input::
+
+      func   slow  setup -0.120 ns (TNS -0.26), hold +0.238 ns, 0 tree pins over 150 ps
+      func   fast  hold +0.011 ns, 0 tree pins over
+      shift  fast  hold +0.005 ns, 0 tree pins over
+      typ    hold +0.083 ns or more, 0 tree pins over
+
+   The project's clock report on that database::
+
+      clk_core                11064      9   5714     1.376     1.903     1.648     0.526   (slow, shift)
+      clock tree pins 22532, worst slew 0.142 ns at u_fetch.g_color[2].u_lane.waiting_count[1]$_SDFF_PP0_/CLK
+      clock_report: 0 over limit
+
+   Setup still misses by 0.120 ns after one round, which the later rounds
+   of the ECO repair; they, sign-off and the project's other scripts were
+   not run on this trial. clk_core arrives 0.34 ns earlier than in ``c17``
+   (1.719 to 2.236 ns), which suggests that the rerouted spine had also
+   slowed ``c17``'s tree; that was not traced further.
 
 What was not run
 ----------------

@@ -534,6 +534,15 @@ the standard-cell area.
      - 0
      - not read
      - not read
+   * - ``t7``, trial: one ECO round of 52796d1 (touched wide nets routed again only) on ``c19``'s routed database; second round input: no tree pin over 150 ps, clock report 0 over limit (worst 0.142 ns)
+     - bf78482
+     - routed, ECO
+     - -0.120
+     - -0.26
+     - +0.005
+     - 0
+     - 0 (router)
+     - not read
 
 Records
 -------
@@ -611,4 +620,4 @@ Records
   clocks on the layout of ``c17`` (written by scripts/domain_slack.sh).
 - *Clock-path slew of the repaired RTL's tree, runs c18 to c21*: the tree
   model against ``c17``'s routed tree, the split of long ``buf_16`` nets in
-  the tree build and in the ECO, runs ``c18`` to ``c21`` and trial ``t6``.
+  the tree build and in the ECO, runs ``c18`` to ``c21`` and trials ``t6`` and ``t7``.

@@ -32,7 +32,8 @@ The flow has since been mended for that slew: the tree build splits any
 `buf_16` net over 0.12 ns of modelled slew among copies of its driver, the
 ECO gives half the loads of a `buf_16` still over its target to a copy
 beside it, and the ECO starts a new cell that lands outside the core or on
-a memory beside it before legalization. No layout built with these mends
+a memory beside it before legalization, and each ECO round routes again
+only the wide-rule clock nets that it touched. No layout built with these mends
 has completed `make signoff` yet (runs `c18` to `c21`, record *Clock-path
 slew of the repaired RTL's tree, runs c18 to c21*), so the figures below
 are still `c17`'s.
@@ -93,11 +94,14 @@ commit.
   then stopped on a buffer it placed over a memory, mended in 6116240. Trial
   `t6` took that ECO to its end: no ring-tree pin is over, but six pins of
   the clk_core spine read up to 0.196 ns at slow, clk_core skew 0.697 ns,
-  and hold -0.082 ns at fast. The cause is the ECO's routing step, which
-  routes every wide-rule clock net again in each round and gave the spine
-  nets longer, more resistive paths each time; routing again only the
-  nets that a repair touched is the next step and has not been run. Listed
-  in signoff/pending. Trial `t5`'s
+  and hold -0.082 ns at fast. The cause was the ECO's routing step, which
+  routed every wide-rule clock net again in each round and gave the spine
+  nets longer, more resistive paths each time. Since 52796d1 it routes
+  again only those that a repair touched: in trial `t7`, one such round on
+  `c19`'s routed database, the project's clock report finds no pin over
+  (worst 0.142 ns) and hold is met, with setup at -0.120 ns for the later
+  rounds to repair. The whole `make signoff` of that flow has not been run,
+  so the item stays in signoff/pending. Trial `t5`'s
   patch, flow/trials/eco_spine_split.patch, is outside the build and CI and
   applies with `git apply` to the flow of bf78482.
 - **Power over the lines.** The aim of 10% below run `c6` (79.44 mW) is
