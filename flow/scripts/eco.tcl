@@ -95,15 +95,19 @@ if {$step eq "route"} {
     puts "eco: $rerouted nets routed again"
 
     # Routing
+    # The detailed router's guide updates, where it leaves a net's global
+    # route, are saved with the wires, so that the next round's router reads
+    # each wire against guides that hold it; read against the global route's
+    # guides, such wires of untouched wide-rule nets were left open (DRT-0206).
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter 64 -verbose 1 -save_guide_updates
 
     # Antenna repair
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
         repair_antennas
         detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-            -droute_end_iter 64 -verbose 1
+            -droute_end_iter 64 -verbose 1 -save_guide_updates
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
