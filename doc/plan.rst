@@ -551,8 +551,8 @@ halfway, and a buf_16 that drives buffers gives the far half of its loads to
 a copy beside it. Before legalization, a cell that the ECO adds outside the
 core or on a memory starts at the nearest point beside it, and each round
 routes again only the tree nets that a repair touched. A net that the
-detailed router leaves open (a pin not reached) loses its wire, and the
-round's routing runs again with it, at most twice. Run ``c17``, the
+detailed router leaves open (a pin not reached) loses its wire but keeps its
+global route, and the round's routing runs again, at most twice. Run ``c17``, the
 last layout of the block that completed, was built before the split in the
 tree build and in the ECO: with extracted parasitics, clk_core reaches its
 registers and memories in 1.719 to 2.236 ns at the slow corner (0.517 ns of

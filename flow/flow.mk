@@ -85,9 +85,10 @@ ECO_SKEW_TARGET ?= 0.56
 # sized up in a repair round
 ECO_CLOCK_SLEW ?= 0.150
 ECO_CLOCK_SLEW_TARGET ?= 0.145
-# The detailed router can leave nets open that it did not route from scratch
-# (DRT-0206, "pin not visited"); those nets lose their wire and the routing
-# step runs again on the same input, at most this many times
+# The detailed router can leave open a net whose wire an earlier round's
+# router changed (DRT-0206, "pin not visited"); such nets lose their wire,
+# keep their global route, and the routing step runs again on the same
+# input, at most this many times
 ECO_ROUTE_RETRIES ?= 2
 ECO_MEMORY_LIBS := $(FLOW_MEMORY_LIBS) $(patsubst %slow_1p08V_125C.lib,%typ_1p20V_25C.lib,$(filter %slow_1p08V_125C.lib,$(FLOW_MEMORY_LIBS)))
 ECO_MEASURES := func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C \
@@ -136,13 +137,14 @@ eco: $(ECO_MEMORY_LIBS)
 	        stem=eco_round$${round}_route; \
 	        if [ $$attempt -gt 0 ]; then stem=$${stem}_retry$$attempt; fi; \
 	        if $(ECO_RUN) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=$$stem ECO_STEP=route \
-	            ECO_IN=$$input ECO_OUT=$$folder/routed.odb ECO_NETS=$$folder/eco_nets.txt; then \
+	            ECO_IN=$$input ECO_OUT=$$folder/routed.odb ECO_NETS=$$folder/eco_nets.txt \
+	            ECO_OPEN_NETS=$$folder/open_nets.txt; then \
 	            routed=1; break; \
 	        fi; \
 	        open=$$(sed -n 's/^Error: checkConnectivity break, net \(.*\)$$/\1/p' $(ECO_LOGS)/$$stem.log | sort -u); \
 	        if [ -z "$$open" ]; then break; fi; \
-	        echo "eco: round $$round routing left $$(echo "$$open" | wc -l) nets open, which lose their wire and are routed again"; \
-	        echo "$$open" >> $$folder/eco_nets.txt; \
+	        echo "eco: round $$round routing left $$(echo "$$open" | wc -l) nets open, routed again along their guides"; \
+	        echo "$$open" >> $$folder/open_nets.txt; \
 	    done; \
 	    if [ $$routed -eq 1 ]; then \
 	        input=$$folder/routed.odb; \

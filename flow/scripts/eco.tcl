@@ -96,10 +96,30 @@ if {$step eq "route"} {
 
     # Routing
     # The detailed router's guide updates, where it leaves a net's global
-    # route, are saved with the wires, so that the next round's router reads
-    # each wire against guides that hold it; read against the global route's
-    # guides, such wires of untouched wide-rule nets were left open (DRT-0206).
+    # route, are saved with the wires, so that the guides of every net hold
+    # its wire.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+    # A net that an earlier attempt of this step left open loses its wire but
+    # keeps its global route, so that the detailed router routes it afresh
+    # along the same guides
+    set open_nets {}
+    if {[info exists ::env(ECO_OPEN_NETS)]} {
+        set open_nets [split [string trim [read_lines $::env(ECO_OPEN_NETS)]] "\n"]
+    }
+    set cleared 0
+    foreach name [lsort -unique $open_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $name in $names} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $cleared nets left open before routed again along their guides"
+
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -droute_end_iter 64 -verbose 1 -save_guide_updates
 
