@@ -100,12 +100,18 @@ if {$step eq "route"} {
     # its wire.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-    # A net that an earlier attempt of this step left open loses its wire but
-    # keeps its global route, so that the detailed router routes it afresh
-    # along the same guides
+    # Every other net of the wide rule, and a net that an earlier attempt of
+    # this step left open, loses its wire but keeps its global route, so that
+    # the detailed router routes it afresh along the same guides: a wide-rule
+    # net whose wire the router changes in place is written open.
     set open_nets {}
     if {[info exists ::env(ECO_OPEN_NETS)]} {
         set open_nets [split [string trim [read_lines $::env(ECO_OPEN_NETS)]] "\n"]
+    }
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend open_nets [$net getName]
+        }
     }
     set cleared 0
     foreach name [lsort -unique $open_nets] {
@@ -118,7 +124,7 @@ if {$step eq "route"} {
             incr cleared
         }
     }
-    puts "eco: $cleared nets left open before routed again along their guides"
+    puts "eco: $cleared nets of the wide rule or left open routed afresh along their guides"
 
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -droute_end_iter 64 -verbose 1 -save_guide_updates
