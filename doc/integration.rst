@@ -46,8 +46,9 @@ and 15 in its two rounds), where the ECO of ``rc1`` had buffered 158, and it
 sized the ``out_data[30]`` port buffer (``output135``) up to
 ``sg13g2_buf_4``. Its clock delay step, described under Clocks, placed no
 buffer in ``c3``. In ``c3`` each round ended by routing every clock net of
-the wide rule again as a whole; the ECO now routes again only those that a
-repair touched, and those that its detailed router left open.
+the wide rule again as a whole; the ECO now takes a new global route only
+for those that a repair touched and routes the others afresh along their
+kept guides.
 
 The whole sign-off of ``c3`` ends in SIGNOFF OPEN, so the block is not
 signed off. Every check passes or does not apply except the mutant score,

@@ -549,16 +549,21 @@ size, the buffer after a clock gate copy moves next to the gate, a far
 register pin of a driver with no larger size gets a buffer of its own
 halfway, and a buf_16 that drives buffers gives the far half of its loads to
 a copy beside it. Before legalization, a cell that the ECO adds outside the
-core or on a memory starts at the nearest point beside it, and each round
-routes again only the tree nets that a repair touched. A net that the
-detailed router leaves open (a pin not reached) loses its wire but keeps its
-global route, and the round's routing runs again, at most twice. Run ``c17``, the
-last layout of the block that completed, was built before the split in the
-tree build and in the ECO: with extracted parasitics, clk_core reaches its
-registers and memories in 1.719 to 2.236 ns at the slow corner (0.517 ns of
-skew) in func and in shift, and 14 input pins of two ring-tree nets read
-0.157 to 0.203 ns of slew (record *Clock-path slew of the repaired RTL's
-tree, runs c18 to c21*). Release 1.1 (run ``c3``) has the earlier tree with four
+core or on a memory starts at the nearest point beside it. Each round takes
+a new global route only for the tree nets that a repair touched; its
+detailed router routes every other wide-rule net afresh along its kept
+guides, since it writes open wires for a wide-rule net that it changes in
+place. A net that the detailed router leaves open (a pin not reached) loses
+its wire but keeps its global route, and the round's routing runs again, at
+most twice. Run ``c17``, the last layout of the block without
+open nets, was built before the split in the tree build and in the ECO:
+with extracted parasitics, clk_core reaches its registers and memories in
+1.719 to 2.236 ns at the slow corner (0.517 ns of skew) in func and in
+shift, and 14 input pins of two ring-tree nets read 0.157 to 0.203 ns of
+slew (record *Clock-path slew of the repaired RTL's tree, runs c18 to c21*).
+Run ``c25``, the main branch's layout, has 97 open wide-rule nets (record
+*Open wide-rule nets in the ECO's routing, trials t8 to t10 and run c25*).
+Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 
 Clock gates in the datapath

@@ -31,11 +31,17 @@ for 1.2 (record *Layout and sign-off of the repaired RTL, run c17*).
 For that slew the tree build splits any ``buf_16`` net over 0.12 ns of
 modelled slew among copies of its driver (9055763), the ECO gives half the
 loads of a ``buf_16`` still over its target to a copy beside it (3658141),
-and the ECO starts a new cell that lands outside the core or on a memory
-beside it before legalization (6116240) and routes again only the wide-rule
-clock nets that a repair touched (52796d1). No layout with these changes has
-completed ``make signoff`` yet (record *Clock-path slew of the repaired
-RTL's tree, runs c18 to c21*).
+starts a new cell that lands outside the core or on a memory beside it
+before legalization (6116240), routes again only the wide-rule clock nets
+that a repair touched (52796d1), and routes again the nets that its detailed
+router leaves open (cb8a3b2, ed91ba3, 37d3b5f). Run ``c25``, the ``make
+signoff`` of 37d3b5f on the routed database of run ``c19``, is not a release
+either: 97 wide-rule clock nets are open, because the ECO's router writes
+open wires for such nets when it changes them in place, its ECO ends with
+setup at -0.107 ns, and sign-off ends in SIGNOFF FAIL. Commit 06be2c4 routes
+every wide-rule net afresh along its kept guides in each ECO round; no whole
+layout has been built with it (record *Open wide-rule nets in the ECO's
+routing, trials t8 to t10 and run c25*).
 
 Release 1.2
 -----------

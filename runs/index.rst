@@ -543,6 +543,78 @@ the standard-cell area.
      - 0
      - 0 (router)
      - not read
+   * - ``t8``, trial: ``make eco`` of f33ab47 on ``c19``'s routed database; round 2's detailed routing left 85 untouched wide-rule clock nets open (DRT-0206), so the ECO ended on round 1's result (record *Open wide-rule nets in the ECO's routing, trials t8 to t10 and run c25*)
+     - bf78482
+     - routed, ECO
+     - -0.120
+     - -0.26
+     - +0.005
+     - 0
+     - open nets (router)
+     - not read
+   * - ``c22``, ``make signoff`` of f33ab47 from a clean checkout: stopped in detailed routing when ``t8`` showed its ECO would stop
+     - bf78482
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``t9``, trial: ``make eco`` of cb8a3b2 (open nets routed again) on ``c19``'s routed database; final: 10 tree pins at 0.170 to 0.185 ns behind two clock delay buffers, clock report 20 over limit
+     - bf78482
+     - routed, ECO
+     - -0.080
+     - -0.14
+     - +0.009
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c23``, ``make signoff`` of cb8a3b2 from a clean checkout: stopped in detailed routing when ``t9`` showed its ECO would end as ``t9``'s
+     - bf78482
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``t10``, trial: ``make eco`` of ed91ba3 (router's guide updates saved) on ``c19``'s routed database; round 2's routing left the same 85 nets open, round 3's input as ``t9``'s; stopped in round 3
+     - bf78482
+     - routed, ECO
+     - +0.056
+     - 0
+     - -0.016
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c24``, ``make signoff`` of ed91ba3 from a clean checkout: stopped in detailed routing when ``t10`` showed its ECO would end as ``t9``'s
+     - bf78482
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``c25``, ``make signoff`` of 37d3b5f in ``c19``'s build folder (stages up to routing not rebuilt): ECO misses, 97 wide-rule clock nets open, clock report 10 pins over, SIGNOFF FAIL (routing, lvs, parasitics, slack, record); figures read with partial parasitics
+     - bf78482
+     - routed, ECO
+     - -0.107
+     - -0.20
+     - +0.019
+     - 0
+     - 97 open nets (sign-off)
+     - not read
+   * - ``t11``, trial: one routing step of 06be2c4 (every wide-rule net routed afresh along its guides) on ``c25``'s round 3 input: 0 violations, no open net; clock report: clk_core 1.701 to 2.302 ns, skew 0.600 ns in shift, 10 pins over
+     - bf78482
+     - ECO routing step
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
 
 Records
 -------
@@ -621,3 +693,7 @@ Records
 - *Clock-path slew of the repaired RTL's tree, runs c18 to c21*: the tree
   model against ``c17``'s routed tree, the split of long ``buf_16`` nets in
   the tree build and in the ECO, runs ``c18`` to ``c21`` and trials ``t6`` and ``t7``.
+- *Open wide-rule nets in the ECO's routing, trials t8 to t10 and run c25*:
+  the wide-rule nets that the ECO's router writes open, routing them again,
+  run ``c25`` and its sign-off, and trial ``t11`` of routing every wide-rule
+  net afresh.

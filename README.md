@@ -9,7 +9,7 @@ nine single-port SRAMs, running at 108 MHz (`clk_core`) with 54 and 27 MHz
 clocks gated from it on the block and a 20 MHz configuration ring, in a
 functional and a scan shift mode.
 
-![Routed layout of run c17](runs/final-c17.png)
+![Routed layout of run c25](runs/final-c25.png)
 
 The main branch is release 1.2's design with four repairs of what it does at
 its ports: the line writer restarts correctly after any `frame_start`, the
@@ -17,26 +17,28 @@ first beat leaves within 24 cycles of `line_start` also when `div_sync`
 stretches clk_quarter, the last finished command is reported after a ring
 reset, and a COLLECT answer never mixes two commands (RTL at bf78482, record
 *Frame restart, first beat under div_sync and ring completion*). Its layout
-is run `c17`, one `make signoff` from a clean checkout of bf78482 with an
-empty build folder. **It is not signed off.** The project's clock report
-finds 14 pins of the ring tree's spine over the 150 ps clock-path slew limit
-at the slow corner, and sign-off's record check failed in that run because
-the figures moved from release 1.2's. Sign-off run again on the same
-database with `--record` ended in SIGNOFF PASS (29 checks passed, the record
-written to runs/signoff.csv rather than compared), and a third run compared
-against the committed runs/signoff.csv ended in SIGNOFF PASS with 30 checks
-passed. Sign-off's own checks therefore pass on this layout, and the project's
-clock report does not.
+is run `c25`: one `make signoff` of 37d3b5f in the build folder of run
+`c19`, a clean checkout of 3658141 with an empty build folder, whose stages
+up to routing no later commit changes (make rebuilt none of them); the ECO,
+sign-off and every project script ran in that `make signoff`. A rebuild of
+37d3b5f from an empty build folder has not been run. **It is not signed
+off.** Sign-off ends in SIGNOFF FAIL (routing, LVS, parasitics, slack and
+record): 97 wide-rule clock nets are open, because the ECO's detailed router
+writes open wires for such nets when it changes them in place; its last
+round leaves setup at -0.107 ns at the slow corner; and the project's clock
+report finds 10 tree pins over 150 ps. Every figure of `c25` is read with
+partial parasitics on the open nets. Commit 06be2c4 routes every wide-rule
+net afresh along its kept guides in each ECO round, which on `c25`'s third
+round leaves no net open; the whole ECO has not been run with it. The
+clock-path slew limit is a pending target after three attempts (see What is
+open), and the figures below are run `c17`'s, the last layout without open
+nets.
 
-The flow has since been mended for that slew: the tree build splits any
-`buf_16` net over 0.12 ns of modelled slew among copies of its driver, the
-ECO gives half the loads of a `buf_16` still over its target to a copy
-beside it, and the ECO starts a new cell that lands outside the core or on
-a memory beside it before legalization, and each ECO round routes again
-only the wide-rule clock nets that it touched. No layout built with these mends
-has completed `make signoff` yet (runs `c18` to `c21`, record *Clock-path
-slew of the repaired RTL's tree, runs c18 to c21*), so the figures below
-are still `c17`'s.
+Run `c17`, the `make signoff` of bf78482 from a clean checkout, is the last
+layout of the repaired RTL in which sign-off's own checks pass (SIGNOFF PASS
+with 30 checks on a second run against the recorded figures); its clock
+report finds 14 pins of the ring tree's spine at 0.157 to 0.203 ns
+(record *Layout and sign-off of the repaired RTL, run c17*).
 
 Release 1.2 (commit ea4873d, run `c15`) is the last release that signed off,
 and it has the four defects above.
@@ -44,7 +46,8 @@ and it has the four defects above.
 ## Targets and results
 
 Figures come from run `c17`, the `make signoff` of bf78482: its whole
-sign-off and the project's scripts as `make signoff` ran them. Bench figures
+sign-off and the project's scripts as `make signoff` ran them. Run `c25`'s
+figures, read on a layout with 97 open nets, are in its record. Bench figures
 are sign-off's bench on the same RTL with the testbench of the landing
 commit.
 
@@ -63,7 +66,7 @@ commit.
 | insertion delay per functional clock, fast | at most 2.7 ns | 1.036 ns latest in func and in shift | `c17`, `make clock-report` |
 | clk_core skew, func and shift, slow | at most 0.6 ns | 0.517 ns | `c17`, `make clock-report` |
 | divided clocks against clk_core, slow | at most 0.6 ns | 0.481 ns (clk_half), 0.425 ns (clk_quarter) | `c17`, `make clock-report` |
-| tree pins over 150 ps of slew | none, at every corner and mode | **14 at slow** in func (clk_ring) and in shift (clk_core), worst 0.203 ns; none at fast | `c17`, `make clock-report` |
+| tree pins over 150 ps of slew | none, at every corner and mode | **14 at slow** in func (clk_ring) and in shift (clk_core), worst 0.203 ns, **missed** (three attempts, see below); none at fast | `c17`, `make clock-report` |
 | clock pin slew at typical | at most 150 ps | 82.1 ps | `c17`, sign-off |
 | slew, load and fanout | Liberty and SDC limits | no pin over | `c17`, sign-off |
 | DRC, LVS, antennas | clean | pass (main rules) | `c17`, sign-off |
@@ -82,28 +85,29 @@ commit.
 
 ## What is open
 
-- **Clock-path slew of the tree.** In run `c17`, 14 input pins of two
-  ring-tree nets read 0.157 to 0.203 ns at the slow corner against the
+- **Clock-path slew of the tree, pending after three attempts.** Run
+  `c17`, the last layout without open nets, has 14 input pins of two
+  ring-tree spine nets at 0.157 to 0.203 ns at the slow corner against the
   150 ps limit, in func (clk_ring) and in shift (clk_core through the ring
-  mux), so `make clock-report` and `make signoff` fail on it. Each net is a
-  `buf_16` in the middle of about 1,850 um of wire. With the tree build's
-  split (9055763) the routed ring tree of run `c19` reads at most 0.128 ns
-  before the ECO, but the ECO's first round, which routes every clock net of
-  the wide rule again, took three spine pins to 0.146 to 0.174 ns; the ECO's
-  split of their drivers (3658141) followed, and the round's hold repair
-  then stopped on a buffer it placed over a memory, mended in 6116240. Trial
-  `t6` took that ECO to its end: no ring-tree pin is over, but six pins of
-  the clk_core spine read up to 0.196 ns at slow, clk_core skew 0.697 ns,
-  and hold -0.082 ns at fast. The cause was the ECO's routing step, which
-  routed every wide-rule clock net again in each round and gave the spine
-  nets longer, more resistive paths each time. Since 52796d1 it routes
-  again only those that a repair touched: in trial `t7`, one such round on
-  `c19`'s routed database, the project's clock report finds no pin over
-  (worst 0.142 ns) and hold is met, with setup at -0.120 ns for the later
-  rounds to repair. The whole `make signoff` of that flow has not been run,
-  so the item stays in signoff/pending. Trial `t5`'s
-  patch, flow/trials/eco_spine_split.patch, is outside the build and CI and
-  applies with `git apply` to the flow of bf78482.
+  mux). The three attempts: splitting a spine driver by side (trial `t5`,
+  on `c17`); splitting long `buf_16` nets in the tree build and beside the
+  driver in the ECO, with only touched wide-rule nets routed again (runs
+  `c18` to `c21`, trials `t7` and `t8`); and routing the nets that the
+  ECO's router left open again (trials `t9`, `t10`, run `c25`). The second
+  and third were misjudged: from the ECO's first round on, the detailed
+  router writes open wires for wide-rule nets that it changes in place, so
+  their figures (no pin over in `t7`, 10 pins of two clock delay buffers at
+  0.170 to 0.185 ns in `c25`) were read with partial parasitics, and
+  sign-off finds 97 open nets in `c25`. What limits it now: with every
+  wide-rule net routed afresh along its guides (06be2c4) on `c25`'s third
+  round, no net is open, clk_core reaches its registers in 1.728 to
+  2.302 ns with 0.600 ns of skew in shift, and the 10 pins of the two clock
+  delay buffers that the round added remain over (records *Clock-path slew
+  of the repaired RTL's tree, runs c18 to c21* and *Open wide-rule nets in
+  the ECO's routing, trials t8 to t10 and run c25*). The item stays in
+  signoff/pending. Trial `t5`'s patch, flow/trials/eco_spine_split.patch,
+  is outside the build and CI and applies with `git apply` to the flow of
+  bf78482.
 - **Power over the lines.** The aim of 10% below run `c6` (79.44 mW) is
   missed by three attempts: the datapath clock gates (`c9`, 80.85 mW), the
   same with the lane row-cache tags and read addresses gated (`a2`,
