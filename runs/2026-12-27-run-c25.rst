@@ -243,6 +243,14 @@ clock report on its result::
    clock tree pins 22976, worst slew 0.185 ns at u_position.g_next[1].upper[10]$_DFF_P_/CLK
    clock tree pins over 0.150 ns of slew: 10
 
+A further routing step of 37d3b5f's flow on ``t11``'s result, with nothing
+cleared and nothing to route, read those wires back and ended detailed
+routing with 0 violations and no open net, so the wires that ``t11`` wrote
+are whole as the router reads them; that step then stopped at antenna
+repair, whose diode found no legal site among the filler cells that this
+input still held (the ECO's repair steps remove them first), and wrote no
+database. Sign-off did not run on ``t11``'s result.
+
 With every wide-rule net whole, clk_core arrives 0.255 ns later at its
 latest register than ``c25``'s partial parasitics said, the skew in shift
 reaches the 0.6 ns limit, and the 10 pins of the two clock delay buffers
