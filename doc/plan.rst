@@ -548,7 +548,10 @@ input, and no branch gains a stage. The timing ECO counts the tree pins over
 size, the buffer after a clock gate copy moves next to the gate, a far
 register pin of a driver with no larger size gets a buffer of its own
 halfway, and a buf_16 that drives buffers gives the far half of its loads to
-a copy beside it. Before legalization, a cell that the ECO adds outside the
+a copy beside it. Where registers in shift reach clk_core more than
+0.56 ns before its latest sink, the ECO puts them behind one more buffer per
+leaf net, of the smallest size whose estimated slew at its loads is within
+0.125 ns. Before legalization, a cell that the ECO adds outside the
 core or on a memory starts at the nearest point beside it. Each round takes
 a new global route only for the tree nets that a repair touched; its
 detailed router routes every other wide-rule net afresh along its kept

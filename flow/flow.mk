@@ -74,7 +74,9 @@ gds: final
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/spr_slice/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/spr_slice/$(ECO_VARIANT)
-ECO_ROUNDS ?= 3
+# Repair rounds, each measured by the next; run c25's third round turned
+# +0.056 ns of setup into -0.107 ns with nothing left to repair it
+ECO_ROUNDS ?= 4
 ECO_SETUP_MARGIN ?= 0.05
 ECO_WIRE_BUFFER ?= sg13g2_buf_4
 ECO_CHAIN_SPAN ?= 20
@@ -85,6 +87,10 @@ ECO_SKEW_TARGET ?= 0.56
 # sized up in a repair round
 ECO_CLOCK_SLEW ?= 0.150
 ECO_CLOCK_SLEW_TARGET ?= 0.145
+# The estimated slew within which a clock delay buffer of the shift round
+# must drive its loads: the target less the estimate's 14% shortfall
+# against extraction seen on run c25
+ECO_CLOCK_DELAY_SLEW ?= 0.125
 # The detailed router can leave open a net whose wire an earlier round's
 # router changed (DRT-0206, "pin not visited"); such nets lose their wire,
 # keep their global route, and the routing step runs again on the same
@@ -102,7 +108,8 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/eco.tcl SPR_MEMORY_LIBS=$(FLOW_WORK)/lib \
         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_BUFFER=$(ECO_WIRE_BUFFER) ECO_CHAIN_SPAN=$(ECO_CHAIN_SPAN) \
         ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW) \
-        ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
+        ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) \
+        ECO_CLOCK_DELAY_SLEW=$(ECO_CLOCK_DELAY_SLEW)
 
 .PHONY: eco
 eco: $(ECO_MEMORY_LIBS)

@@ -559,6 +559,21 @@ if {$role eq "slow"} {
 # one more buffer per leaf net, because on run g3 the sinks of clk_core
 # spread 0.619 ns against the 0.6 ns limit. The memories keep their clock,
 # since their read path binds.
+# Each buffer takes the smallest size whose estimated slew at its loads is
+# within ECO_CLOCK_DELAY_SLEW. Chosen by load count alone, two buf_2 of run
+# c25's last round read 0.170 and 0.185 ns at the slow corner, and no later
+# round repaired them; on that layout the estimate read 0.87 to 1.14
+# times the extracted slew over all 221 such nets.
+proc net_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && $pin ne "NULL"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
 if {$mode eq "shift" && $role eq "slow"} {
     set clock [sta::find_clock clk_core]
     set arrivals {}
@@ -622,8 +637,29 @@ if {$mode eq "shift" && $role eq "slow"} {
             incr sum_x $x
             incr sum_y $y
         }
-        add_buffer $master clock_delay clock_delay_net [$block findNet $name] $iterms \
-            [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}] CLOCK
+        set buffer [add_buffer $master clock_delay clock_delay_net [$block findNet $name] $iterms \
+            [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}] CLOCK]
+        set inst [$block findInst $buffer]
+        set output [[$inst findITerm X] getNet]
+        est::estimate_parasitic_net [get_nets $name]
+        est::estimate_parasitic_net [get_nets [$output getName]]
+        set slew [net_slew $output]
+        foreach size {sg13g2_buf_4 sg13g2_buf_8} {
+            if {$slew <= $::env(ECO_CLOCK_DELAY_SLEW) || [[$inst getMaster] getName] eq $size
+                || ($size eq "sg13g2_buf_4" && [[$inst getMaster] getName] eq "sg13g2_buf_8")} {
+                continue
+            }
+            set from [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set estimate $slew
+            set slew [net_slew $output]
+            puts [format "eco: %s sized from %s to %s for %d loads, estimated slew %.3f ns, now %.3f ns" \
+                $buffer $from $size [llength $iterms] $estimate $slew]
+        }
+        if {$slew > $::env(ECO_CLOCK_DELAY_SLEW)} {
+            puts [format "eco: %s (%s) estimated slew %.3f ns over %.3f ns at the largest size" \
+                $buffer [[$inst getMaster] getName] $slew $::env(ECO_CLOCK_DELAY_SLEW)]
+        }
     }
     puts "eco: [dict size $groups] clock delay buffers"
 }
