@@ -47,8 +47,8 @@ sized the ``out_data[30]`` port buffer (``output135``) up to
 ``sg13g2_buf_4``. Its clock delay step, described under Clocks, placed no
 buffer in ``c3``. In ``c3`` each round ended by routing every clock net of
 the wide rule again as a whole; the ECO now takes a new global route only
-for those that a repair touched and routes the others afresh along their
-kept guides.
+for the nets that a repair touched and routes the whole block afresh along
+the guides.
 
 The whole sign-off of ``c3`` ends in SIGNOFF OPEN, so the block is not
 signed off. Every check passes or does not apply except the mutant score,

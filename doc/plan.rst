@@ -553,12 +553,11 @@ a copy beside it. Where registers in shift reach clk_core more than
 leaf net, of the smallest size whose estimated slew at its loads is within
 0.125 ns. Before legalization, a cell that the ECO adds outside the
 core or on a memory starts at the nearest point beside it. Each round takes
-a new global route only for the tree nets that a repair touched; its
-detailed router routes every other wide-rule net afresh along its kept
-guides, since it writes open wires for a wide-rule net that it changes in
-place. A net that the detailed router leaves open (a pin not reached) loses
-its wire but keeps its global route, and the round's routing runs again, at
-most twice. Run ``c17``, the last layout of the block without
+a new global route only for the nets that a repair touched, and its detailed
+router then routes the whole block afresh along the guides, as the flow's
+routing does: it writes open wires for a wide-rule net that it changes in
+place, and wide-rule nets routed afresh among the other nets' kept wires
+took longer paths. Run ``c17``, the last layout of the block without
 open nets, was built before the split in the tree build and in the ECO:
 with extracted parasitics, clk_core reaches its registers and memories in
 1.719 to 2.236 ns at the slow corner (0.517 ns of skew) in func and in

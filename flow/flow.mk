@@ -91,11 +91,11 @@ ECO_CLOCK_SLEW_TARGET ?= 0.145
 # must drive its loads: the target less the estimate's 14% shortfall
 # against extraction seen on run c25
 ECO_CLOCK_DELAY_SLEW ?= 0.125
-# The detailed router can leave open a net whose wire an earlier round's
-# router changed (DRT-0206, "pin not visited"); such nets lose their wire,
-# keep their global route, and the routing step runs again on the same
-# input, at most this many times
-ECO_ROUTE_RETRIES ?= 2
+# Where the detailed router stops on a net that it left open (DRT-0206,
+# "pin not visited"), the routing step may run again on the same input, at
+# most this many times. Each step routes the whole block afresh at a fixed
+# thread count, so a repeat would repeat its result: none by default.
+ECO_ROUTE_RETRIES ?= 0
 ECO_MEMORY_LIBS := $(FLOW_MEMORY_LIBS) $(patsubst %slow_1p08V_125C.lib,%typ_1p20V_25C.lib,$(filter %slow_1p08V_125C.lib,$(FLOW_MEMORY_LIBS)))
 ECO_MEASURES := func:slow_1p08V_125C func:typ_1p20V_25C func:fast_1p32V_m40C \
                 shift:slow_1p08V_125C shift:typ_1p20V_25C shift:fast_1p32V_m40C
@@ -144,14 +144,12 @@ eco: $(ECO_MEMORY_LIBS)
 	        stem=eco_round$${round}_route; \
 	        if [ $$attempt -gt 0 ]; then stem=$${stem}_retry$$attempt; fi; \
 	        if $(ECO_RUN) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=$$stem ECO_STEP=route \
-	            ECO_IN=$$input ECO_OUT=$$folder/routed.odb ECO_NETS=$$folder/eco_nets.txt \
-	            ECO_OPEN_NETS=$$folder/open_nets.txt; then \
+	            ECO_IN=$$input ECO_OUT=$$folder/routed.odb ECO_NETS=$$folder/eco_nets.txt; then \
 	            routed=1; break; \
 	        fi; \
 	        open=$$(sed -n 's/^Error: checkConnectivity break, net \(.*\)$$/\1/p' $(ECO_LOGS)/$$stem.log | sort -u); \
 	        if [ -z "$$open" ]; then break; fi; \
-	        echo "eco: round $$round routing left $$(echo "$$open" | wc -l) nets open, routed again along their guides"; \
-	        echo "$$open" >> $$folder/open_nets.txt; \
+	        echo "eco: round $$round routing left $$(echo "$$open" | wc -l) nets open, routed again"; \
 	    done; \
 	    if [ $$routed -eq 1 ]; then \
 	        input=$$folder/routed.odb; \

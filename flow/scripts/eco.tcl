@@ -53,12 +53,10 @@ if {$step eq "route"} {
     set names [split [string trim [read_lines $::env(ECO_NETS)]] "\n"]
     set names [lsort -unique [concat $names [nets_changed_since $start]]]
 
-    # A net of the wide rule is routed again only when a repair touched it.
-    # Routing them all again in every round (kept since run g3, whose router
-    # left 55 of them open) gave spine nets longer and more resistive paths
-    # each round on the placement of c19, up to 0.196 ns of slew; with only
-    # the touched ones (trial t7) routing ended with 0 violations, the tree
-    # reached all 11,064 clk_core sinks and no tree pin read over 0.142 ns.
+    # A net of the wide rule takes a new global route only when a repair
+    # touched it: new global routes for all of them in every round gave spine
+    # nets longer and more resistive paths each round on the placement of
+    # c19, up to 0.196 ns of slew.
     set names [lsort -unique $names]
 
     # Each net loses its wire and a pin is reconnected, so that the
@@ -100,31 +98,21 @@ if {$step eq "route"} {
     # its wire.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-    # Every other net of the wide rule, and a net that an earlier attempt of
-    # this step left open, loses its wire but keeps its global route, so that
-    # the detailed router routes it afresh along the same guides: a wide-rule
-    # net whose wire the router changes in place is written open.
-    set open_nets {}
-    if {[info exists ::env(ECO_OPEN_NETS)]} {
-        set open_nets [split [string trim [read_lines $::env(ECO_OPEN_NETS)]] "\n"]
-    }
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend open_nets [$net getName]
-        }
-    }
+    # Every other net loses its wire but keeps its global route, so that the
+    # detailed router routes the whole block afresh along the same guides,
+    # as the flow's routing does. A wide-rule net whose wire the router
+    # changes in place is written open (trial t8: 85 nets), and wide-rule
+    # nets routed afresh among the other nets' kept wires took longer paths:
+    # spine pins of clk_core rose over 150 ps in each round of trial t12,
+    # and setup and hold drifted from round to round.
     set cleared 0
-    foreach name [lsort -unique $open_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || $name in $names} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
     }
-    puts "eco: $cleared nets of the wide rule or left open routed afresh along their guides"
+    puts "eco: $cleared more nets routed afresh along their guides"
 
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -droute_end_iter 64 -verbose 1 -save_guide_updates
