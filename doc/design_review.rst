@@ -293,17 +293,18 @@ Status of the runs
 Every bench run named above passes on the RTL at 99313a6 (release 1.1) and
 at 5cee1ab (the main branch's clock gates) under sign-off's bench check, the
 latter in runs ``c7``, ``c9`` and ``c15``, and on the repaired RTL of bf78482
-in run ``c17``. The rows covered by sign-off
+in runs ``c17`` and ``c26``. The rows covered by sign-off
 timing, the clock report and the floorplan check were judged on the layout of
 run ``c3``, release 1.1 (run record *Clean rebuild of release 1.1*), and
 again on run ``c15``, release 1.2 (run record *Release 1.2, run c15*). Setup,
 hold, crossings, clock pin slew and port skew pass on both, and so do the
 clock report and the floorplan check. The clk_core skew in shift at the slow
 corner is 0.516 ns in ``c3`` and 0.546 ns in ``c15``; in ``c15`` the ECO's
-skew step added 95 clock delay buffers in shift to reach it. On run ``c17``
-(record *Layout and sign-off of the repaired RTL, run c17*) setup, hold,
-crossings, port skew and the floorplan check pass, clk_core skew is
-0.517 ns, and the clock report fails on 14 ring-tree pins over 150 ps.
+skew step added 95 clock delay buffers in shift to reach it. On run ``c26``,
+the main branch's layout (record *Whole-block routing in the ECO, trial t12
+and run c26*), setup, hold, crossings, port skew, the clock report and the
+floorplan check pass, clk_core skew is 0.506 ns in func and 0.558 ns in
+shift, and no tree pin reads over 0.143 ns.
 
 A zero-delay simulation cannot show the two asynchronous cases (a falling
 ``rst_n`` inside a macro's hold window, and a ring reset that changes a held

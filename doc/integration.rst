@@ -21,10 +21,10 @@ its own hand-off views, which ``make handoff`` writes from ``c15`` and ``make
 handoff-check`` checks against its constraints and clock report, are the ones
 to integrate; its figures are in the README and in *Release notes*. The
 figures of this note were not rewritten from ``c15``. The main branch's RTL
-(run ``c17``) repairs four defects of 1.2 at the ports (the writer's restart
+(run ``c26``) repairs four defects of 1.2 at the ports (the writer's restart
 after ``frame_start``, the first beat under ``div_sync``, and two ring
-answers) and keeps the ports and the pin order. Its layout is not signed off
-(see *Release notes*).
+answers) and keeps the ports and the pin order. Its layout passes sign-off
+and every project script, and it is not a release (see *Release notes*).
 
 The figures below come from run ``c3``, the final database of release 1.1,
 unless another run is named. Run ``c3`` rebuilt the block from an empty build

@@ -557,14 +557,13 @@ a new global route only for the nets that a repair touched, and its detailed
 router then routes the whole block afresh along the guides, as the flow's
 routing does: it writes open wires for a wide-rule net that it changes in
 place, and wide-rule nets routed afresh among the other nets' kept wires
-took longer paths. Run ``c17``, the last layout of the block without
-open nets, was built before the split in the tree build and in the ECO:
-with extracted parasitics, clk_core reaches its registers and memories in
-1.719 to 2.236 ns at the slow corner (0.517 ns of skew) in func and in
-shift, and 14 input pins of two ring-tree nets read 0.157 to 0.203 ns of
-slew (record *Clock-path slew of the repaired RTL's tree, runs c18 to c21*).
-Run ``c25``, the main branch's layout, has 97 open wide-rule nets (record
-*Open wide-rule nets in the ECO's routing, trials t8 to t10 and run c25*).
+took longer paths. On the main branch's layout, run ``c26``, with extracted
+parasitics clk_core reaches its registers and memories in 1.730 to
+2.236 ns at the slow corner in func (0.506 ns of skew) and in 1.678 to
+2.236 ns in shift, the ring registers through the ring mux included
+(0.558 ns), and no tree pin reads over 0.143 ns of slew at the slow corner
+or 0.085 ns at the fast one (record *Whole-block routing in the ECO, trial
+t12 and run c26*).
 Release 1.1 (run ``c3``) has the earlier tree with four
 or eight columns and the wide rule on the spine and upper nets only.
 

@@ -22,26 +22,24 @@ the RTL of bf78482 and the testbench checks that show each one (record
   was never reported as the last finished one;
 - a COLLECT answer could carry the address or read data of two commands.
 
-Run ``c17``, one ``make signoff`` of bf78482 from a clean checkout with an
-empty build folder, is the layout of the repaired RTL. It is not a release:
-14 pins of the ring tree's spine read over 150 ps at the slow corner, so the
-clock report fails, and power over the lines reads 83.53 mW against 81.46 mW
-for 1.2 (record *Layout and sign-off of the repaired RTL, run c17*).
+Run ``c26``, one ``make signoff`` from a clean checkout with an empty build
+folder whose ECO, sign-off and project scripts ran at d9cfa9a, is the layout
+of the repaired RTL. Sign-off's own checks pass on its final database
+(SIGNOFF PASS with 30 checks against the figures recorded from it), and
+every project script passes, the clock report included. Power over the lines
+reads 83.63 mW against 81.46 mW for 1.2. It has not been declared a release.
 
-For that slew the tree build splits any ``buf_16`` net over 0.12 ns of
-modelled slew among copies of its driver (9055763), the ECO gives half the
-loads of a ``buf_16`` still over its target to a copy beside it (3658141),
-starts a new cell that lands outside the core or on a memory beside it
-before legalization (6116240), routes again only the wide-rule clock nets
-that a repair touched (52796d1), and routes again the nets that its detailed
-router leaves open (cb8a3b2, ed91ba3, 37d3b5f). Run ``c25``, the ``make
-signoff`` of 37d3b5f on the routed database of run ``c19``, is not a release
-either: 97 wide-rule clock nets are open, because the ECO's router writes
-open wires for such nets when it changes them in place, its ECO ends with
-setup at -0.107 ns, and sign-off ends in SIGNOFF FAIL. Commit 06be2c4 routes
-every wide-rule net afresh along its kept guides in each ECO round; no whole
-layout has been built with it (record *Open wide-rule nets in the ECO's
-routing, trials t8 to t10 and run c25*).
+Against release 1.2's flow, the tree build splits any ``buf_16`` net over
+0.12 ns of modelled slew among copies of its driver (9055763), and the ECO
+gives half the loads of a ``buf_16`` still over its target to a copy beside
+it (3658141), starts a new cell that lands outside the core or on a memory
+beside it before legalization (6116240), sizes its clock delay buffers by
+estimated slew and allows four repair rounds (d302b94), and routes the whole
+block afresh along the kept guides in each round (d9cfa9a). Records
+*Clock-path slew of the repaired RTL's tree, runs c18 to c21*, *Open
+wide-rule nets in the ECO's routing, trials t8 to t10 and run c25* and
+*Whole-block routing in the ECO, trial t12 and run c26* give the runs
+between.
 
 Release 1.2
 -----------

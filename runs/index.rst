@@ -615,6 +615,24 @@ the standard-cell area.
      - 0
      - 0 (router)
      - not read
+   * - ``t12``, trial: ``make eco`` of d302b94 on ``c19``'s routed database (wide-rule nets routed afresh each round, six routing threads): no open net, but the rounds diverged (round 4 input: setup -0.219 ns, hold -0.082 ns, 6 tree pins over); stopped in round 4 (record *Whole-block routing in the ECO, trial t12 and run c26*)
+     - bf78482
+     - routed, ECO round 4 input
+     - -0.219
+     - -0.74
+     - -0.082
+     - 0
+     - 0 (router)
+     - not read
+   * - ``c26``, ``make signoff`` from a clean checkout with an empty build folder, ECO and later steps at d9cfa9a (whole block routed afresh in each ECO round): ECO met at round 3's input; sign-off failed only its record check, then SIGNOFF PASS against the figures recorded from it; every project script passes, clock report 0 pins over (record *Whole-block routing in the ECO, trial t12 and run c26*)
+     - bf78482
+     - routed, ECO
+     - +0.181
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1.404
 
 Records
 -------
@@ -697,3 +715,8 @@ Records
   the wide-rule nets that the ECO's router writes open, routing them again,
   run ``c25`` and its sign-off, and trial ``t11`` of routing every wide-rule
   net afresh.
+- *Whole-block routing in the ECO, trial t12 and run c26*: the ECO's rounds
+  with wide-rule nets routed afresh (trial ``t12``), the whole block routed
+  afresh in each round, run ``c26`` and its sign-off.
+- *Slack by clock domain pair, run c26*: worst setup and hold per pair of
+  clocks on the layout of ``c26`` (written by scripts/domain_slack.sh).

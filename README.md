@@ -9,7 +9,7 @@ nine single-port SRAMs, running at 108 MHz (`clk_core`) with 54 and 27 MHz
 clocks gated from it on the block and a 20 MHz configuration ring, in a
 functional and a scan shift mode.
 
-![Routed layout of run c25](runs/final-c25.png)
+![Routed layout of run c26](runs/final-c26.png)
 
 The main branch is release 1.2's design with four repairs of what it does at
 its ports: the line writer restarts correctly after any `frame_start`, the
@@ -17,39 +17,25 @@ first beat leaves within 24 cycles of `line_start` also when `div_sync`
 stretches clk_quarter, the last finished command is reported after a ring
 reset, and a COLLECT answer never mixes two commands (RTL at bf78482, record
 *Frame restart, first beat under div_sync and ring completion*). Its layout
-is run `c25`: one `make signoff` of 37d3b5f in the build folder of run
-`c19`, a clean checkout of 3658141 with an empty build folder, whose stages
-up to routing no later commit changes (make rebuilt none of them); the ECO,
-sign-off and every project script ran in that `make signoff`. A rebuild of
-37d3b5f from an empty build folder has not been run. **It is not signed
-off.** Sign-off ends in SIGNOFF FAIL (routing, LVS, parasitics, slack and
-record): 97 wide-rule clock nets are open, because the ECO's detailed router
-writes open wires for such nets when it changes them in place; its last
-round leaves setup at -0.107 ns at the slow corner; and the project's clock
-report finds 10 tree pins over 150 ps. Every figure of `c25` is read with
-partial parasitics on the open nets. Commit 06be2c4 routes every wide-rule
-net afresh along its kept guides in each ECO round, which on `c25`'s third
-round leaves no net open; the whole ECO has not been run with it. The
-clock-path slew limit is a pending target after three attempts (see What is
-open), and the figures below are run `c17`'s, the last layout without open
-nets.
+is run `c26`: one `make signoff` from a clean checkout with an empty build
+folder, whose ECO, sign-off and project scripts ran at d9cfa9a (record
+*Whole-block routing in the ECO, trial t12 and run c26*). The ECO now routes
+the whole block afresh along the kept guides in each round, and met every
+timing figure at its third round's measurement. Sign-off's own checks pass
+on its final database: SIGNOFF PASS with 30 checks on a run against the
+figures recorded from it (the run inside `make signoff` failed only its
+record check, because the excepted-endpoint count moved from run `c17`'s
+1,864 to 1,848). Every project script passes, the clock report included: no
+clock-tree pin is over 150 ps at any corner or mode.
 
-Run `c17`, the `make signoff` of bf78482 from a clean checkout, is the last
-layout of the repaired RTL in which sign-off's own checks pass (SIGNOFF PASS
-with 30 checks on a second run against the recorded figures); its clock
-report finds 14 pins of the ring tree's spine at 0.157 to 0.203 ns
-(record *Layout and sign-off of the repaired RTL, run c17*).
-
-Release 1.2 (commit ea4873d, run `c15`) is the last release that signed off,
-and it has the four defects above.
+Release 1.2 (commit ea4873d, run `c15`) is the last release, and it has the
+four defects above.
 
 ## Targets and results
 
-Figures come from run `c17`, the `make signoff` of bf78482: its whole
-sign-off and the project's scripts as `make signoff` ran them. Run `c25`'s
-figures, read on a layout with 97 open nets, are in its record. Bench figures
-are sign-off's bench on the same RTL with the testbench of the landing
-commit.
+Figures come from run `c26`: its whole sign-off and the project's scripts as
+`make signoff` ran them. Bench figures are sign-off's bench on the same RTL
+with the testbench of the landing commit.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -58,62 +44,39 @@ commit.
 | line_start to first beat over every run, div_sync stretches included (`bench_max_first_beat_cycles`) | at most 24 cycles | 24 | sign-off bench, `div_sync` |
 | throughput | 1,024 subpixels a line | 256 beats a line, no gap with the steepest supported mesh at `V_TAPS` = 3 | bench `workload` |
 | div_sync mid-line, phases realigned, latency bounded | every offset | clk_half on edge n+2, clk_quarter on n+4; one div_sync on each edge from e0 to e0 + 23 in each clk_quarter phase, first beats 18 to 24 cycles | bench `div_sync`, record *Frame restart, first beat under div_sync and ring completion* |
-| slack per clock-domain pair | both corners, both modes | every pair timed, none negative: worst setup +0.097 ns (clk_core, func, slow), worst hold +0.017 ns (clk_core, shift, fast) | `c17`, `make domain-slack`, record *Slack by clock domain pair, run c17* |
-| setup, func, slow corner | not negative | +0.097 ns | `c17`, sign-off |
-| setup before the ECO, func, slow (aim of 1.2) | at least -0.3 ns | -0.686 ns, **missed**; met after two ECO rounds of repairs | `c17`, ECO measurement |
-| hold, both modes, every corner | not negative | +0.017 ns (shift, fast) | `c17`, sign-off |
-| insertion delay per functional clock, slow | at most 2.7 ns | 2.236 ns latest in func and in shift | `c17`, `make clock-report` |
-| insertion delay per functional clock, fast | at most 2.7 ns | 1.036 ns latest in func and in shift | `c17`, `make clock-report` |
-| clk_core skew, func and shift, slow | at most 0.6 ns | 0.517 ns | `c17`, `make clock-report` |
-| divided clocks against clk_core, slow | at most 0.6 ns | 0.481 ns (clk_half), 0.425 ns (clk_quarter) | `c17`, `make clock-report` |
-| tree pins over 150 ps of slew | none, at every corner and mode | **14 at slow** in func (clk_ring) and in shift (clk_core), worst 0.203 ns, **missed** (three attempts, see below); none at fast | `c17`, `make clock-report` |
-| clock pin slew at typical | at most 150 ps | 82.1 ps | `c17`, sign-off |
-| slew, load and fanout | Liberty and SDC limits | no pin over | `c17`, sign-off |
-| DRC, LVS, antennas | clean | pass (main rules) | `c17`, sign-off |
-| IR drop per rail | at most 3% | 0.092% | `c17`, sign-off |
-| power over the lines at typical (1.2) | at most 79.44 mW, 10% below run `c6` | 83.53 mW, **missed** (three attempts, see below) | `c17`, sign-off |
-| power over the whole workload at typical (1.2) | at most 51.65 mW | 38.63 mW | `c17`, `make power-whole` |
-| equivalence with synthesis and with the RTL | proved | pass, filter compare points checked by random cycles rather than proved | `c17`, sign-off |
-| core utilization and regional density | 53% outline, 65% after growth | 58.0% at placement, worst region 0.54 (0.65 after growth) | `c17`, `make check-floorplan` |
+| slack per clock-domain pair | both corners, both modes | every pair timed, none negative: worst setup +0.181 ns (clk_core, func, slow), worst hold +0.026 ns (clk_core, shift, fast) | `c26`, `make domain-slack`, record *Slack by clock domain pair, run c26* |
+| setup, func, slow corner | not negative | +0.181 ns | `c26`, sign-off |
+| setup before the ECO, func, slow (aim of 1.2) | at least -0.3 ns | -0.374 ns, **missed**; met after two ECO rounds of repairs | `c26`, ECO measurement |
+| hold, both modes, every corner | not negative | +0.026 ns (shift, fast) | `c26`, sign-off |
+| insertion delay per functional clock, slow | at most 2.7 ns | 2.236 ns latest in func and in shift | `c26`, `make clock-report` |
+| insertion delay per functional clock, fast | at most 2.7 ns | 1.030 ns latest in func and in shift | `c26`, `make clock-report` |
+| clk_core skew, func and shift, slow | at most 0.6 ns | 0.506 ns in func, 0.558 ns in shift | `c26`, `make clock-report` |
+| divided clocks against clk_core, slow | at most 0.6 ns | 0.468 ns (clk_half), 0.469 ns (clk_quarter) | `c26`, `make clock-report` |
+| tree pins over 150 ps of slew | none, at every corner and mode | none: worst 0.143 ns at slow, 0.085 ns at fast | `c26`, `make clock-report` |
+| clock pin slew at typical | at most 150 ps | 88.6 ps | `c26`, sign-off |
+| slew, load and fanout | Liberty and SDC limits | no pin over | `c26`, sign-off |
+| DRC, LVS, antennas | clean | pass (main rules) | `c26`, sign-off |
+| IR drop per rail | at most 3% | 0.084% | `c26`, sign-off |
+| power over the lines at typical (1.2) | at most 79.44 mW, 10% below run `c6` | 83.63 mW, **missed** (three attempts, see below) | `c26`, sign-off |
+| power over the whole workload at typical (1.2) | at most 51.65 mW | 38.68 mW | `c26`, `make power-whole` |
+| equivalence with synthesis and with the RTL | proved | pass, filter compare points checked by random cycles rather than proved | `c26`, sign-off |
+| core utilization and regional density | 53% outline, 65% after growth | 58.0% at placement, worst region 0.54 (0.65 after growth) | `c26`, `make check-floorplan` |
 | coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
 | mutants caught | 26 of 30, 20 of 20 in control logic | 27 of 30, 20 of 20 | sign-off mutants |
-| scan chains | eight, shifted through | eight chains of 11,055 flops, no mismatch | `c17`, `make scan-shift` |
-| control outputs after reset | never unknown | no unknown output | `c17`, `make reset-xcheck` |
-| hand-off views | written and consistent | pins, constraints and clock latencies agree with the clock report | `c17`, `make handoff-check` |
-| cell count | about 54,000 logic cells (limit 64,000); at most 69,500 in the layout (1.2) | 53,115 at synthesis, 68,942 in the layout | `c17`, sign-off size |
-| cell area | at most 1,415,000 um2 (1.2) | 1,403,284 um2 | `c17`, sign-off |
+| scan chains | eight, shifted through | eight chains of 11,055 flops, no mismatch | `c26`, `make scan-shift` |
+| control outputs after reset | never unknown | no unknown output | `c26`, `make reset-xcheck` |
+| hand-off views | written and consistent | pins, constraints and clock latencies agree with the clock report | `c26`, `make handoff-check` |
+| cell count | about 54,000 logic cells (limit 64,000); at most 69,500 in the layout (1.2) | 53,115 at synthesis, 69,000 in the layout | `c26`, sign-off size |
+| cell area | at most 1,415,000 um2 (1.2) | 1,404,311 um2 | `c26`, sign-off |
 
 ## What is open
 
-- **Clock-path slew of the tree, pending after three attempts.** Run
-  `c17`, the last layout without open nets, has 14 input pins of two
-  ring-tree spine nets at 0.157 to 0.203 ns at the slow corner against the
-  150 ps limit, in func (clk_ring) and in shift (clk_core through the ring
-  mux). The three attempts: splitting a spine driver by side (trial `t5`,
-  on `c17`); splitting long `buf_16` nets in the tree build and beside the
-  driver in the ECO, with only touched wide-rule nets routed again (runs
-  `c18` to `c21`, trials `t7` and `t8`); and routing the nets that the
-  ECO's router left open again (trials `t9`, `t10`, run `c25`). The second
-  and third were misjudged: from the ECO's first round on, the detailed
-  router writes open wires for wide-rule nets that it changes in place, so
-  their figures (no pin over in `t7`, 10 pins of two clock delay buffers at
-  0.170 to 0.185 ns in `c25`) were read with partial parasitics, and
-  sign-off finds 97 open nets in `c25`. What limits it now: with every
-  wide-rule net routed afresh along its guides (06be2c4) on `c25`'s third
-  round, no net is open, clk_core reaches its registers in 1.728 to
-  2.302 ns with 0.600 ns of skew in shift, and the 10 pins of the two clock
-  delay buffers that the round added remain over (records *Clock-path slew
-  of the repaired RTL's tree, runs c18 to c21* and *Open wide-rule nets in
-  the ECO's routing, trials t8 to t10 and run c25*). The item stays in
-  signoff/pending. Trial `t5`'s patch, flow/trials/eco_spine_split.patch,
-  is outside the build and CI and applies with `git apply` to the flow of
-  bf78482.
 - **Power over the lines.** The aim of 10% below run `c6` (79.44 mW) is
   missed by three attempts: the datapath clock gates (`c9`, 80.85 mW), the
   same with the lane row-cache tags and read addresses gated (`a2`,
   81.34 mW), and local tree stages that may take a smaller buffer (`c13`,
   79.61 mW, not on the main branch: 16 ps of skew margin left). Release 1.2
-  reads 81.46 mW, 7.7% below `c6`, and run `c17` 83.53 mW, 5.4% below. What limits it is mostly data: the
+  reads 81.46 mW, 7.7% below `c6`, and run `c26` 83.63 mW, 5.3% below. What limits it is mostly data: the
   registers (31.3 mW in sign-off's sequential group), the filter's multipliers and the
   coefficient memory reads (records *Power over the lines and clock gates in
   the RTL* and *Clock-tree sizing for power over the lines, trials t3 and run
@@ -124,9 +87,11 @@ commit.
   wrap bit is constant at `V_TAPS` = 3, bit 38 of the vertical coefficient
   word is masked on every read, and the red lane's `same_word` compare is
   masked by the duplicate-tap flag.
-- **Margins.** Hold at the fast corner in shift is +0.017 ns and setup at
-  the slow corner +0.097 ns after the ECO. Setup before the ECO read
-  -0.686 ns in `c17`, against the aim of -0.3 ns that release 1.2 met.
+- **Margins.** Hold at the fast corner in shift is +0.026 ns and setup at
+  the slow corner +0.181 ns after the ECO. Setup before the ECO read
+  -0.374 ns in `c26`, against the aim of -0.3 ns that release 1.2 met. The
+  slowest clock-tree pin reads 0.143 ns at the slow corner against the
+  150 ps limit, and clk_core's skew in shift 0.558 ns against 0.6 ns.
 - The line after an overrun leaves its first beat within the specification's
   bound in every simulated case, but the number of gap beats such a line can
   hold is not bounded by a check.
@@ -141,7 +106,7 @@ commit.
   design of over 10,000 cells, counts power without glitches (activity from
   a run without cell delays), and takes IR drop as static with ideal supplies
   at the TopMetal1 pins; none of these was run on release 1.2's layout or
-  on run `c17`'s.
+  on run `c26`'s.
 - The fetch unit's `line_abort` branch cannot be reached and is excluded from
   coverage with its reason.
 
@@ -156,7 +121,7 @@ rebuild it, are in *Release notes* under doc/.
 | `rtl/` | SystemVerilog, one module per file, top `spr_slice` |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO; `flow/trials/` holds an ECO trial patch that the build does not use, for the flow of bf78482 |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock tree and ECO; `flow/trials/eco_spine_split.patch` is trial `t5`'s ECO patch, which the build and CI do not use and which applies with `git apply` to the flow of bf78482 |
 | `scripts/` | the project's own checks and hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records and the layout picture |
@@ -174,7 +139,7 @@ the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 rounds (`make eco`), the whole `signoff` run and the project's own scripts (floorplan check, clock report, slack per domain
 pair, scan shift, reset check, hand-off views and their cross-check, and
 power over the whole workload), and fails
-if any of them fails. For run `c17` it took 172 minutes, with placement on
+if any of them fails. For run `c26` it took 186 minutes, with placement on
 four threads and routing on eight. A flow variant other than `base` is chosen with
 `FLOW_VARIANT=NAME`, and sign-off then reads `-D layout=NAME_eco`.
 
