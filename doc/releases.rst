@@ -25,8 +25,10 @@ the RTL of bf78482 and the testbench checks that show each one (record
 Run ``c26``, one ``make signoff`` from a clean checkout with an empty build
 folder whose ECO, sign-off and project scripts ran at d9cfa9a, is the layout
 of the repaired RTL. Sign-off's own checks pass on its final database
-(SIGNOFF PASS with 30 checks against the figures recorded from it), and
-every project script passes, the clock report included. Power over the lines
+(SIGNOFF PASS with 30 checks against the figures recorded from it, also
+inside the ``make signoff`` of run ``c27``, which rebuilt the same final
+database from ``c26``'s routed one), and every project script passes, the
+clock report included. Power over the lines
 reads 83.63 mW against 81.46 mW for 1.2. It has not been declared a release.
 
 Against release 1.2's flow, the tree build splits any ``buf_16`` net over

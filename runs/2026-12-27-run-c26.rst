@@ -167,6 +167,28 @@ registers through the ring mux included); at the fast corner the latest is
 1.030 ns and the worst tree pin reads 0.085 ns (``clock_tree_2672/A``).
 clk_half and clk_quarter spread 0.468 and 0.469 ns against clk_core.
 
+Run c27: the ECO and sign-off again
+-----------------------------------
+
+Run ``c27`` is ``make signoff`` of 6cdb3c8, which adds the recorded figures
+and documents to d9cfa9a, in ``c26``'s checkout and build folder: make
+rebuilt no stage up to routing (only the flow variant's GDS merge ran
+again), and the ECO, sign-off and project scripts ran again from ``c26``'s
+routed database. Every ECO figure repeated ``c26``'s, and the ECO's routed
+databases of both rounds, the final database, its DEF and its netlist are
+byte for byte the same as ``c26``'s; the final GDS differs only in the date
+fields of its library and structure headers. Sign-off inside that ``make
+signoff``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project script passed again with the same figures (clock report 0
+pins over, every domain pair timed with none negative, scan shift, reset
+check, hand-off views and their cross-check, power over the whole workload
+38.68 mW), and the whole ``make signoff`` ended without an error after
+105 minutes.
+
 Figures against run c17
 -----------------------
 
@@ -229,5 +251,5 @@ What was not run
 ----------------
 
 Trial ``t12`` was stopped in round 4's repairs and has no sign-off. No run
-took d9cfa9a's ECO from a database other than ``c26``'s, and no rebuild of
-``c26`` at another thread count was made.
+took d9cfa9a's ECO from a database other than ``c26``'s routed one, and no
+rebuild at another thread count was made.

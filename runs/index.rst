@@ -633,6 +633,15 @@ the standard-cell area.
      - 0
      - 0
      - 1.404
+   * - ``c27``, ``make signoff`` of 6cdb3c8 in ``c26``'s checkout and build folder (stages up to routing not rebuilt): ECO figures and final database byte for byte as ``c26``'s; SIGNOFF PASS, 30 passed, every project script passing, ``make signoff`` ended without an error (record *Whole-block routing in the ECO, trial t12 and run c26*)
+     - bf78482
+     - routed, ECO
+     - +0.181
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1.404
 
 Records
 -------

@@ -25,8 +25,12 @@ timing figure at its third round's measurement. Sign-off's own checks pass
 on its final database: SIGNOFF PASS with 30 checks on a run against the
 figures recorded from it (the run inside `make signoff` failed only its
 record check, because the excepted-endpoint count moved from run `c17`'s
-1,864 to 1,848). Every project script passes, the clock report included: no
-clock-tree pin is over 150 ps at any corner or mode.
+1,864 to 1,848). A second `make signoff` in the same build folder with
+those figures committed (run `c27`, of 6cdb3c8; make rebuilt no stage up to
+routing) ran the ECO again to the same final database, byte for byte, and
+its sign-off ended in SIGNOFF PASS with 30 checks; that `make signoff`
+passed end to end. In both runs every project script passes, the clock
+report included: no clock-tree pin is over 150 ps at any corner or mode.
 
 Release 1.2 (commit ea4873d, run `c15`) is the last release, and it has the
 four defects above.
